@@ -1,0 +1,393 @@
+isabela-cpr specification
+=========================
+
+isabela-cpr recovers the carrier phase of the DP-16QAM stream between the MIMO equalizer and the derotator of an 800G
+coherent receiver. Every cycle of ``clk_dsp`` (1.0625 GHz, 941 ps) it takes one frame of 128 symbol periods, X and Y
+polarizations, 8-bit I and Q, and after a fixed latency of 20 cycles it hands 32 block phases to the derotator. It is
+built on ASAP7 as sixteen copies of one hardened tile, ``cpr_tile``, and a top level, ``isabela_cpr``, that holds the
+control and wires the tiles into a ring.
+
+The estimator is the angle-based fourth-power (Viterbi and Viterbi) scheme of *Analysis of Phase Recovery Algorithms for
+DP-QPSK Optical Receivers* (section III-A and III-D), extended to 16QAM by class partitioning: only inner- and outer-ring
+symbols, whose angles sit at odd multiples of 45 degrees, enter the estimate. Block sums are filtered with a symmetric
+Wiener (ML) window whose weights software chooses by SNR class, and the quarter-turn ambiguity is removed with the phase
+unwrapping rule of the same paper (equation 12). The SNR comes from the second and fourth moments, as in section III-C,
+with the kurtosis of 16QAM in place of that of QPSK.
+
+Ports, registers and the timing seen at every port are in *isabela-cpr interface*. This document fixes the arithmetic,
+the ring, the control and the physical plan. Every format, truncation and iteration count below is normative, and the
+reference model in ``model/`` follows it bit for bit.
+
+Conventions
+-----------
+
+- Cycle ``n`` is the clock period that follows rising edge ``n`` of ``clk_dsp``. A register loaded at edge ``n`` holds
+  its value during cycle ``n``.
+- Every tile and the control keep a 16-bit frame counter ``T`` that is 0 in the first cycle after the tiles leave reset
+  and increments by one every cycle, valid or not. All copies of ``T`` are equal in every cycle.
+- Frame ``F`` is the frame that is on ``eq_data`` (and on the tiles' ``sym_data``) in the cycle in which ``T = F``.
+  "Stage k" of frame ``F`` is cycle ``F + k``. Frame numbers are taken modulo 2^16.
+- ``>>>`` is an arithmetic (floor) shift, ``>>`` a logical shift of a non-negative value. ``|x|`` is the absolute value
+  as an unsigned number one bit wider than ``x``.
+- ``B`` is the parameter ``BLOCK_SYMBOLS``, 4 (built) or 8. A tile has ``NB = 8 / B`` blocks. The window spans
+  ``H = 16 / B`` blocks on each side. Block ``b`` of logical tile ``i`` is block ``k = NB * i + b`` of the frame.
+
+Numbering of tiles
+------------------
+
+Physical slot ``p`` (0 to 15, counted from the west) holds logical tile ``L(p) = p / 2`` for even ``p`` and
+``L(p) = 15 - (p - 1) / 2`` for odd ``p``, which gives the order 0, 15, 1, 14 ... 7, 8. Logical tile ``i`` takes
+symbols ``8i`` to ``8i + 7`` of every frame. Its predecessor is logical tile ``i - 1`` of the same frame, or tile 15 of
+frame ``F - 1`` for ``i = 0``. Its successor is tile ``i + 1``, or tile 0 of frame ``F + 1`` for ``i = 15``. Frames
+``F - 1`` and ``F + 1`` are the frames of the neighbouring cycles, whether valid or not.
+
+Arithmetic
+----------
+
+Sample angle
+~~~~~~~~~~~~
+
+Each of the 16 samples of a tile (8 symbols, X and Y) is a pair ``(I, Q)`` of signed 8-bit numbers. A vectoring CORDIC
+with an octant fold gives its angle ``theta`` in units of 2^-12 turn and its scaled magnitude ``m``:
+
+1. ``x0 = |I|``, ``y0 = |Q|``, ``swap = (y0 > x0)``, ``(u, v) = swap ? (y0, x0) : (x0, y0)``, ``z = 0``.
+2. For ``i = 0`` to 6, with both right-hand sides using the values before the step:
+   if ``v >= 0``: ``u = u + (v >>> i)``, ``v = v - (u >>> i)``, ``z = z + a[i]``;
+   else: ``u = u - (v >>> i)``, ``v = v + (u >>> i)``, ``z = z - a[i]``.
+   ``a = {512, 302, 160, 81, 41, 20, 10}``, which is ``round(4096 * atan(2^-i) / (2 pi))``.
+3. ``t1 = swap ? 1024 - z : z``. Then ``theta = t1`` for ``I >= 0, Q >= 0``; ``2048 - t1`` for ``I < 0, Q >= 0``;
+   ``2048 + t1`` for ``I < 0, Q < 0``; ``4096 - t1`` for ``I >= 0, Q < 0``; all modulo 4096.
+4. ``m = u`` after the last step (unsigned, at most 10 bits).
+
+The fourth-power angle is ``psi = ((theta + 2) >> 2) mod 256`` in units of 2^-8 turn, which is four times the sample
+angle, rounded.
+
+Ring select
+~~~~~~~~~~~
+
+A sample is kept when ``m < 123`` (inner ring) or ``m >= 198`` (outer ring), and masked otherwise (middle ring). The
+CORDIC gives ``m`` of 77, 169 and 226 for the noiseless points (32, 32), (96, 32) and (96, 96), and the thresholds are
+the midpoints.
+
+Unit vector
+~~~~~~~~~~~
+
+The table ``S[n] = round(63 * sin(2 pi n / 256))`` for ``n = 0`` to 64 holds::
+
+    0  2  3  5  6  8  9 11 12 14 15 17 18 20 21 23 24 26 27 28 30 31 32 34 35 36 38 39 40 41 42 43
+   45 46 47 48 49 50 51 52 52 53 54 55 56 56 57 58 58 59 59 60 60 61 61 61 62 62 62 63 63 63 63 63
+   63
+
+``sin(psi)`` is ``S[n]``, ``S[64 - n]``, ``-S[n]`` or ``-S[64 - n]`` for quadrant ``psi[7:6]`` = 0, 1, 2 or 3, with
+``n = psi[5:0]``. ``cos(psi) = sin((psi + 64) mod 256)``. A kept sample contributes ``(c, s) = (cos psi, sin psi)``,
+a masked one ``(0, 0)``. Both are signed 7-bit.
+
+Block sums
+~~~~~~~~~~
+
+Block ``b`` of a tile sums ``c`` and ``s`` over its ``B`` symbols and both polarizations: ``V = (VI, VQ)``, signed
+10-bit at ``B = 4`` (at most 504 in magnitude) and 11-bit at ``B = 8``. In a frame that is not accepted (see Control) a
+tile sets all its block sums to zero.
+
+Window
+~~~~~~
+
+The active class row holds a window length ``len`` (3 bits) and five unsigned 6-bit weights ``w0`` to ``w4``. At
+``B = 4`` tap ``j`` (block distance ``j``, 0 to 4) has weight ``wt[j] = (j <= len) ? w[j] : 0``. At ``B = 8`` tap
+``j`` (0 to 2) has ``wt[j] = (2j <= len) ? w[2j] : 0``, so a weight always belongs to the same distance in symbols. For
+block ``k`` of frame ``F``::
+
+    W = wt[0] * V[k] + sum over j = 1..H of wt[j] * (V[k - j] + V[k + j])
+    WI = W.I >>> 5,  WQ = W.Q >>> 5      (signed 15-bit)
+
+Blocks with ``k - j < 0`` are the last blocks of frame ``F - 1``, and blocks past the last one are the first blocks of
+frame ``F + 1``. The pair sums come first, so a symmetric window needs ``H + 1`` products.
+
+Block estimate
+~~~~~~~~~~~~~~
+
+A second vectoring CORDIC turns ``(WI, WQ)`` into an angle ``A`` in units of 2^-12 turn. It is the sample CORDIC with
+``x0 = |WI|``, ``y0 = |WQ|``, twelve steps (``i = 0`` to 11) and ``z`` in units of 2^-16 turn with
+``a = {8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5}``; step 3 uses 16384 and 32768 and 65536 in place of
+1024, 2048 and 4096, and ``A = ((theta + 8) >> 4) mod 4096``. A zero window gives the angle that the steps produce.
+
+The inner- and outer-ring points lie at odd multiples of 45 degrees, so their fourth power sits at half a turn. The raw
+estimate of block ``k`` is ``r[k] = A - 2048``, a signed 12-bit number in units of 2^-14 turn (the phase is
+``(A / 4096 - 1/2) / 4`` turn, so one bit of ``A`` is a quarter bit of the phase).
+
+Quarter-turn unwrap
+~~~~~~~~~~~~~~~~~~~
+
+Equation 12 of the reference paper, with M = 4, compares each raw estimate with the one before::
+
+    diff = r[k-1] - r[k]
+    d[k] = +1 if diff >= 2048,  -1 if diff < -2048,  else 0
+
+For block 0 of a frame, ``r[k-1]`` is the raw estimate of the last block of the most recent accepted frame before it
+(0 after reset). The quarter count of block ``k`` of frame ``F`` is ``q[k] = (Q(F) + d[0] + ... + d[k]) mod 4``, and
+the frame carry is ``Q(F + 1) = (Q(F) + d[0] + ... + d[31]) mod 4`` for an accepted frame and ``Q(F + 1) = Q(F)``
+otherwise, with ``Q = 0`` after reset. The phase handed to the derotator is::
+
+    P[k] = (((r[k] + 2) >>> 2) + 1024 * q[k]) mod 4096      (12-bit turn fraction)
+
+Each tile sums its own increments into ``D = (d[NB i] + ... + d[NB i + NB - 1]) mod 4`` (2 bits), which is 0 in a frame
+that is not accepted.
+
+Statistics
+~~~~~~~~~~
+
+Each tile accumulates three sums over the accepted frames of a statistics interval:
+
+- ``S2``, 32 bits: ``p2 = I^2 + Q^2`` of one sample per frame, symbol 0 of the tile, polarization X when bit 0 of the
+  frame number is 0 and Y otherwise.
+- ``S4``, 40 bits: ``p4 = (p2 * p2) >> 7`` of the same sample.
+- ``SI``, 40 bits: ``delta^2`` for every block of the tile, where ``delta = r[k] - r[k-1] + 4096 * d[k]`` is the
+  increment between consecutive unwrapped estimates (at most 2048 in magnitude; ``r[k-1]`` as for the unwrap).
+
+None of them can overflow in an interval of 2^16 frames.
+
+SNR and class
+~~~~~~~~~~~~~
+
+The reference paper estimates signal energy and noise from the moments of a constant-modulus signal (section III-C,
+equations 20 and 21). For a constellation of kurtosis ``kappa = E|s|^4 / (E|s|^2)^2`` in complex Gaussian noise,
+``E|r|^2 = S + N`` and ``E|r|^4 = kappa S^2 + 4 S N + 2 N^2``, so ``S^2 = (2 M2^2 - M4) / (2 - kappa)`` and
+``N = M2 - S``. 16QAM has ``kappa = 1.32``, and the paper's QPSK case is ``kappa = 1``.
+
+At the end of interval ``n``, of length 2^e frames, the control holds the totals over all tiles ``TS2`` (36 bits),
+``TS4`` (44 bits) and ``TSI`` (44 bits), and the number ``NV`` of accepted frames. It forms::
+
+    A = TS2 >> (e + 4)       F = NV >> (e - 10)       C = TS4 >> (e + 4)
+    G = 16 * A * A - C * F   (signed)
+
+so that ``M2 = 1024 A / F`` and ``M4 = 2^17 C / F`` and ``2 M2^2 - M4 = 2^17 G / F^2``. ``Es / N0 >= t / 16`` is then
+``32 G (16 + t)^2 >= 174 t^2 A^2``, where 174/256 stands for ``2 - kappa = 0.68``. The automatic class is decided in
+this order, with no division:
+
+1. ``NV = 0``: the class is left as it was.
+2. ``A = 0`` (no signal) or ``G < 0`` (no real square root): class 0.
+3. ``32 G >= 174 A^2`` (noise estimate at or below zero): class 7.
+4. Otherwise the number of thresholds ``t0`` to ``t6`` (unsigned 8.4 linear SNR) for which
+   ``32 G (16 + t)^2 >= 174 t^2 A^2``. The thresholds need not be in order.
+
+Normalizing by the count of accepted frames keeps the estimate right when the equalizer leaves cycles empty. At
+128 GBd one cycle in 17 carries no data, and dividing by 2^e alone would scale ``M2`` and ``M4`` unequally.
+
+Pipeline
+--------
+
+The stages of frame ``F`` in a tile are fixed where they show at a port and free inside.
+
+===== =========================================================== =====================
+stage function                                                    seen at
+===== =========================================================== =====================
+0     ``sym_data`` at the pins
+1     input register
+2-4   sample CORDIC, ring select
+5     unit vectors
+6     block sums, own payload launched                            ``eb_t1_out``, ``wb_t1_out``
+7     neighbour payloads captured, forwarded part launched        ``eb_t1_out``, ``wb_t1_out``
+8     forwarded payloads captured
+9     window inputs complete (frame wrap taps)
+10-11 window
+12-14 block CORDIC, raw estimates, ``r_last`` launched            ``eb_t1_out``, ``wb_t1_out``
+15-16 predecessor's ``r_last`` captured, local unwrap, ``D``      ``dq_eb_out``, ``dq_wb_out``
+17-18 increment buses, all 16 ``D`` complete
+19    ring unwrap
+20    ``phase_data`` register                                     ``phase_data``
+===== =========================================================== =====================
+
+The latency from ``eq_data`` to ``dr_phase`` is 20 cycles for every tile, class and window length, inside the limit of
+28. The 8 spare cycles are kept for timing closure.
+
+The ring
+--------
+
+Window tracks
+~~~~~~~~~~~~~
+
+Every tile boundary carries two eastbound tracks (``eb_t0``, ``eb_t1``) and two westbound tracks (``wb_t0``,
+``wb_t1``) of 92 bits. A tile launches its own payload eastward on ``eb_t1_out`` and westward on ``wb_t1_out``. It feeds
+``eb_t1_in`` through to ``eb_t0_out`` and ``wb_t1_in`` through to ``wb_t0_out`` as buffered wire, and it taps
+``eb_t0_in`` and ``wb_t0_in``. A tile therefore hears the payloads of the tiles two slots away on each side. With the
+loop-backs at the ends of the row (``isabela-cpr interface``, Top-level wiring) these are exactly its logical
+predecessor and successor: an even slot hears its predecessor on the eastbound tap and its successor on the westbound
+one, and an odd slot the reverse.
+
+A payload holds, in cycle ``c``: the tile's own block sums of frame ``c - 6``; the block sums that the tile heard on its
+tap of the same direction in cycle ``c - 1`` (the forwarded part, so that tiles two logical steps away are heard too);
+and ``r_last``, the raw estimate of the tile's last block of frame ``c - 14``. The bit layout is in the interface
+document.
+
+Frame wrap
+~~~~~~~~~~
+
+A tile keeps its taps in short delay lines and picks, by its slot, the entries that belong to the frame it filters. For
+frame ``F`` the predecessor side must supply the predecessor's and the pre-predecessor's blocks, and the successor side
+the successor's and the one after. For logical tile 0 these come from tiles 15 and 14 of frame ``F - 1``, for tile 1 the
+pre-predecessor is tile 15 of ``F - 1``, for tile 15 the successors are tiles 0 and 1 of ``F + 1``, and for tile 14 the
+second successor is tile 0 of ``F + 1``. Tile 15 hears tile 1 of ``F + 1`` in cycle ``F + 9``, which sets the window
+stage for every tile.
+
+Increment buses
+~~~~~~~~~~~~~~~
+
+``dq_eb`` and ``dq_wb`` have 15 slots of 2 bits each (slot ``j`` at bits ``2j+1:2j``). A tile drives its ``D`` of frame
+``F`` onto slot 0 of both outputs in cycle ``F + 16`` and passes input slot ``j`` to output slot ``j + 1`` for ``j`` = 0
+to 13. Slot 7 is registered on the way (output slot 8 is input slot 7 of the cycle before), all other slots are buffered
+wire, and input slot 14 is dropped. A ``D`` therefore crosses at most eight tiles in one cycle. A tile in slot ``p``
+finds the ``D`` of physical slot ``p - 1 - j`` on eastbound input slot ``j`` and that of slot ``p + 1 + j`` on
+westbound input slot ``j``, in cycle ``F + 16`` for ``j <= 7`` and ``F + 17`` for ``j >= 8``. Slots that reach past the
+end of the row carry the ties of the top level and are ignored by slot.
+
+Each tile adds the ``D`` of all logical tiles before its own and its own increments to the frame carry ``Q(F)``. Every
+tile keeps an identical ``Q`` accumulator. They leave reset in the same cycle and add the same 16 values, so they stay
+equal without a broadcast.
+
+Valid bus
+~~~~~~~~~
+
+The control drives the acceptance bit of frame ``F`` onto all 16 slots of ``vb`` in cycle ``F + 1``. A tile passes
+input slot ``j`` to output slot ``j + 1`` for ``j`` = 0 to 14, registers slot 7 as the increment buses do, and drives
+output slot 0 low. A tile reads input slot 15, which reaches slots 0 to 7 in cycle ``F + 1`` and slots 8 to 15 in cycle
+``F + 2``; tiles in slots 0 to 7 delay it by one cycle so that every tile knows the acceptance of frame ``F`` in cycle
+``F + 2``.
+
+Reset and time base
+~~~~~~~~~~~~~~~~~~~
+
+- The slot chain (``pos_in``, ``pos_out = pos_in + 1`` registered) has no reset. The control drives 0 into slot 0, and
+  every tile knows its slot within 16 cycles of clocking.
+- The reset chain (``rst_in_n``, ``rst_out_n``) is registered once per tile. The control drives it low while its own
+  domain is in reset and for 32 cycles after, and high from cycle ``R``. Slot ``p`` sees ``rst_in_n`` high from cycle
+  ``R + p``. It holds its own logic in reset for ``16 - p`` more cycles, with the hold counter outside that reset, so
+  that every tile leaves reset in cycle ``R + 16``, where ``T = 0``.
+- In reset, every control register of a tile is cleared: ``T``, the acceptance pipeline, ``Q``, the held last raw
+  estimate, the statistics sums and chain, the pending announcements and the active row (all zero). Datapath registers
+  have no reset. Every tile output is defined from cycle ``T = 24`` on.
+
+Announcements
+~~~~~~~~~~~~~
+
+The control sends two kinds of announcement east on ``bc``, registered once in every tile: a class row with the frame
+from which it applies, and a statistics latch frame. An announcement on the control's ``bc`` output in cycle ``Ta``
+names frame ``Ta + 32``, and tile ``p`` holds it in its ``bc`` register in cycle ``Ta + p + 1``.
+
+- A class row received for frame ``F`` applies to the windows of frame ``F`` and later, so that every tile switches on
+  the same symbol. A later class row replaces one that has not applied yet, which the control never sends.
+- A latch received for frame ``F`` closes the tile's statistics before frame ``F``: the sums of the accepted frames
+  since the previous latch go to the statistics chain, and frame ``F`` starts the next interval.
+
+Statistics chain
+~~~~~~~~~~~~~~~~
+
+Each tile has a five-word segment of a westbound word-serial chain. Every cycle the words move one place west:
+``st_out`` is word 0, word ``j`` takes word ``j + 1`` and word 4 takes ``st_in``. For a latch at frame ``F`` every tile
+loads its segment so that ``st_out`` shows word 0 in cycle ``F + 20``. The words are ``S2``, ``S4[31:0]``,
+``S4[39:32]``, ``SI[31:0]`` and ``SI[39:32]``, zero-extended. The control sees slot ``s``'s word ``w`` on slot 0's
+``st_out`` in cycle ``F + 20 + 5s + w``, and has all 80 words after cycle ``F + 99``.
+
+Control
+-------
+
+Clock domains and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control has a ``pclk`` side (APB registers) and a ``clk_dsp`` side. ``rst_dsp_n`` and ``presetn`` assert
+asynchronously and are released through two-stage reset synchronizers in their own clocks; the internal reset of a side
+is asserted while its synchronizer output is low. Every other crossing goes through the two-flop synchronizer
+``cpr_sync``, whose stages are cleared by the reset of their destination domain, and multi-bit values cross as held
+data qualified by a synchronized toggle.
+
+Configuration, ``pclk`` to ``clk_dsp``. Each rule acts at a rising edge of its clock and reads the values from before it.
+
+- The APB side keeps a flag ``dirty``, which is 1 after reset, is set by every completed write to ``CTRL``, ``THRESH``
+  or ``ROW_L``, and is set while the synchronized ``need_cfg`` from the ``clk_dsp`` side is 1.
+- When ``dirty`` is 1 and ``cfg_req`` equals the synchronized ``cfg_ack``, the APB side copies every configuration
+  register into ``cfg_held``, inverts ``cfg_req`` and clears ``dirty`` (a write completing at the same edge sets it
+  again).
+- The ``clk_dsp`` side synchronizes ``cfg_req`` through two flops. When the second flop differs from ``cfg_ack``, it
+  copies ``cfg_held`` into its own configuration, sets ``cfg_ack`` to the second flop, sets ``configured`` and clears
+  ``need_cfg``. ``need_cfg`` is 1 and ``configured`` 0 after a reset of ``clk_dsp``.
+
+Status, ``clk_dsp`` to ``pclk``. The ``clk_dsp`` side copies its live status into ``sts_held`` and inverts ``sts_req``
+whenever the two differ and ``sts_req`` equals the synchronized ``sts_ack``. The APB side synchronizes ``sts_req``
+through two flops and copies ``sts_held`` into its status registers when the second flop differs from ``sts_ack``,
+setting ``sts_ack`` to it. A status change therefore reaches the APB registers within about 1 us. The ``ready`` bit
+crosses on its own two-flop synchronizer, so that a reset of ``clk_dsp`` shows within two ``pclk`` cycles.
+
+Reset sequence and acceptance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- When its reset is released, the ``clk_dsp`` side drives the reset chain low for 32 more cycles and then high (cycle
+  ``R``). Its own ``T`` is 0 in cycle ``R + 16``, with the tiles'.
+- The side is ``ready`` once the tiles are out of reset and ``configured`` is set.
+- A frame is accepted when ``eq_valid`` is 1 in its cycle, the side is ready, ``enable`` (its own copy) is 1, and a
+  class row announced since the last reset or the last rise of ``enable`` has reached its frame. Frames before that frame
+  are ignored, so the first accepted frame is filtered with the restored row and starts from ``Q = 0``.
+- ``dr_valid`` in cycle ``F + 20`` is the acceptance of frame ``F``.
+
+Class announcements
+~~~~~~~~~~~~~~~~~~~
+
+The wanted class is the automatic class when ``auto`` is 1, else the manual class. In every cycle ``c - 1`` in which
+the side is ready and enabled, the control launches a class announcement in cycle ``c`` (wanted class row, frame
+``c + 32``) when all of the following hold:
+
+- no class row has been announced since the last reset or rise of ``enable``, or the wanted class or its current row
+  differs from the last one announced;
+- the last class announcement's frame is before ``c`` (one announcement outstanding at a time);
+- no latch is launched in cycle ``c`` (a latch goes first, and the class row follows a cycle later).
+
+This stores the wanted class instead of queueing requests, so the newest request always takes effect, a row written
+while its class is pending or active is announced once the pending switch has passed, and an automatic and a manual
+change can never cancel each other. The active class (``STATUS``) is the class of the last announcement whose frame has
+been reached.
+
+Statistics intervals
+~~~~~~~~~~~~~~~~~~~~
+
+Interval boundaries fall on frames ``B1 = 2^e0`` and ``B(n+1) = Bn + 2^en``, where ``e0`` is the exponent in the
+``clk_dsp`` copy in cycle ``T = 0`` and ``en`` the one in cycle ``Bn``. A new exponent therefore applies from the
+interval that starts after the current one ends. The latch for ``Bn`` is launched in cycle ``Bn - 32``. Interval ``n``
+covers frames ``B(n-1)`` to ``Bn - 1`` (``B0 = 0``), and ``NV`` counts its accepted frames. The control adds the 80
+chain words and, from the totals and the thresholds of cycle ``Bn + 100``, computes the automatic class with a
+sequential datapath. The result, the totals and ``NV`` take effect in cycle ``Bn + 512`` in the live status and, in
+automatic mode, in the wanted class.
+
+Registers and defaults
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is in the interface document. After reset ``enable`` and ``auto`` are 1, the manual class is 0 and the
+exponent is 12. The thresholds are 10 to 22 dB in 2 dB steps and the class rows widen the window as the SNR falls:
+
+===== === ============================ ===================
+class len weights w0 to w4             threshold (dB, 8.4)
+===== === ============================ ===================
+0     4   63 63 63 63 63               t0 10 dB, 160
+1     4   63 60 56 50 44               t1 12 dB, 254
+2     4   63 56 48 40 32               t2 14 dB, 402
+3     4   63 52 40 30 22               t3 16 dB, 637
+4     3   63 46 32 20 0                t4 18 dB, 1010
+5     3   63 40 24 12 0                t5 20 dB, 1600
+6     2   63 32 14 0 0                 t6 22 dB, 2536
+7     1   63 20 0 0 0
+===== === ============================ ===================
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_dsp_n`` alone: the tiles and the ``clk_dsp`` side restart as above. ``eq_data`` is ignored until the first
+  accepted frame, ``dr_valid`` stays low until 20 cycles after it, and the statistics start a fresh interval. The APB
+  registers keep their values; the ``clk_dsp`` side asks for them again (``need_cfg``) and announces the wanted row
+  before it accepts a frame. Reads of the statistics registers while ``ready`` is 0 end with ``apb_pslverr``.
+- ``presetn`` alone: the APB registers return to their defaults and the APB side sends them once more (``dirty`` is 1
+  after reset). The datapath keeps running and switches to the default row through an ordinary announcement.
+  ``apb_pready`` is low while the APB side is in reset, so no access completes then.
+
+Physical plan
+-------------
+
+The floorplan, clock and power figures are derived in the sections below from the first synthesis. They follow the
+architecture: tiles in one row in folded order, all R0, channels of at most 10 um that hold only clock buffers, the
+control at the west end, M1 to M5 in the tile, M1 to M7 at the top and M8 to M9 for power.
