@@ -138,12 +138,14 @@ An access to an address that is not in the table, or whose bits 1:0 are not zero
 ======================= ====== ====== ==================================================================================
 address                 name   access fields
 ======================= ====== ====== ==================================================================================
-0x000                   CTRL   RW     ``[0]`` enable (1), ``[1]`` auto (1), ``[6:4]`` manual class (0), ``[11:8]``
+0x000                   CTRL   RW     ``[0]`` enable (1), ``[1]`` auto (1), ``[6:4]`` manual class (0), ``[12:8]``
                                       interval exponent (12); a written exponent below 10 is stored as 10 and one
                                       above 16 as 16
 0x004                   STATUS RO     ``[2:0]`` active class, ``[6:4]`` automatic class, ``[8]`` ready,
-                                      ``[9]`` frames accepted
-0x008                   INTCNT RO     ``[15:0]`` intervals completed since the ``clk_dsp`` side left reset
+                                      ``[9]`` frames accepted (ready, enabled and the first announced row in
+                                      effect)
+0x008                   INTCNT RO     ``[15:0]`` intervals completed since the ``clk_dsp`` side left reset, counted
+                                      in cycle ``Bn + 512``
 0x00C                   NVALID RO     ``[16:0]`` ``NV`` of the last interval
 0x010, 0x014            M2     RO     ``TS2`` bits 31:0, 35:32
 0x018, 0x01C            M4     RO     ``TS4`` bits 31:0, 43:32
@@ -153,7 +155,8 @@ address                 name   access fields
 0x084 + 8k              ROW_L  RW     ``[2:0]`` len; a write commits row ``k``
 ======================= ====== ====== ==================================================================================
 
-Unused bits read 0 and ignore writes. Reset values are in brackets and in the class table of the specification.
+Unused bits read 0 and ignore writes, and writes to read-only registers are ignored without an error. Read data is
+taken at the end of the setup phase. Reset values are in brackets and in the class table of the specification.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -29,7 +29,8 @@ Conventions
   "Stage k" of frame ``F`` is cycle ``F + k``. Frame numbers are taken modulo 2^16.
 - ``>>>`` is an arithmetic (floor) shift, ``>>`` a logical shift of a non-negative value. ``|x|`` is the absolute value
   as an unsigned number one bit wider than ``x``.
-- ``B`` is the parameter ``BLOCK_SYMBOLS``, 4 (built) or 8. A tile has ``NB = 8 / B`` blocks. The window spans
+- ``B`` is the parameter ``BLOCK_SYMBOLS``, 4 (built) or 8. The value 8 is kept for the size comparison of the first
+  synthesis; the port widths and the model are those of ``B = 4``. A tile has ``NB = 8 / B`` blocks. The window spans
   ``H = 16 / B`` blocks on each side. Block ``b`` of logical tile ``i`` is block ``k = NB * i + b`` of the frame.
 
 Numbering of tiles
@@ -131,7 +132,8 @@ otherwise, with ``Q = 0`` after reset. The phase handed to the derotator is::
     P[k] = (((r[k] + 2) >>> 2) + 1024 * q[k]) mod 4096      (12-bit turn fraction)
 
 Each tile sums its own increments into ``D = (d[NB i] + ... + d[NB i + NB - 1]) mod 4`` (2 bits), which is 0 in a frame
-that is not accepted.
+that is not accepted. The phases of such a frame, which the derotator ignores, are formed the same way, so they count
+``Q(F)``, the zero ``D`` of the other tiles and the tile's own increments.
 
 Statistics
 ~~~~~~~~~~
@@ -283,7 +285,7 @@ Statistics chain
 
 Each tile has a five-word segment of a westbound word-serial chain. Every cycle the words move one place west:
 ``st_out`` is word 0, word ``j`` takes word ``j + 1`` and word 4 takes ``st_in``. For a latch at frame ``F`` every tile
-loads its segment so that ``st_out`` shows word 0 in cycle ``F + 20``. The words are ``S2``, ``S4[31:0]``,
+loads its segment, in place of a shift, so that ``st_out`` shows word 0 in cycle ``F + 20``. The words are ``S2``, ``S4[31:0]``,
 ``S4[39:32]``, ``SI[31:0]`` and ``SI[39:32]``, zero-extended. The control sees slot ``s``'s word ``w`` on slot 0's
 ``st_out`` in cycle ``F + 20 + 5s + w``, and has all 80 words after cycle ``F + 99``.
 
@@ -311,7 +313,9 @@ Configuration, ``pclk`` to ``clk_dsp``. Each rule acts at a rising edge of its c
   ``need_cfg``. ``need_cfg`` is 1 and ``configured`` 0 after a reset of ``clk_dsp``.
 
 Status, ``clk_dsp`` to ``pclk``. The ``clk_dsp`` side copies its live status into ``sts_held`` and inverts ``sts_req``
-whenever the two differ and ``sts_req`` equals the synchronized ``sts_ack``. The APB side synchronizes ``sts_req``
+whenever ``sts_req`` equals the synchronized ``sts_ack`` and either the two differ or a configuration copy has been
+made since the last status copy. The resend after a configuration copy refreshes the APB status registers after a
+reset of ``presetn`` alone, which sends the configuration again. The APB side synchronizes ``sts_req``
 through two flops and copies ``sts_held`` into its status registers when the second flop differs from ``sts_ack``,
 setting ``sts_ack`` to it. A status change therefore reaches the APB registers within about 1 us. The ``ready`` bit
 crosses on its own two-flop synchronizer, so that a reset of ``clk_dsp`` shows within two ``pclk`` cycles.
@@ -336,7 +340,8 @@ the side is ready and enabled, the control launches a class announcement in cycl
 
 - no class row has been announced since the last reset or rise of ``enable``, or the wanted class or its current row
   differs from the last one announced;
-- the last class announcement's frame is before ``c`` (one announcement outstanding at a time);
+- cycle ``c`` is more than 16 cycles after the frame of the last class announcement (one announcement outstanding at a
+  time, and every tile has applied it to its window before the next one reaches the row);
 - no latch is launched in cycle ``c`` (a latch goes first, and the class row follows a cycle later).
 
 This stores the wanted class instead of queueing requests, so the newest request always takes effect, a row written

@@ -1,0 +1,70 @@
+{
+  "top": "cpr_tile",
+  "files": [
+    "rtl/cpr_clock_gate.sv",
+    "rtl/cpr_sample_cordic.sv",
+    "rtl/cpr_sample_power.sv",
+    "rtl/cpr_unit_vector.sv",
+    "rtl/cpr_block_sum.sv",
+    "rtl/cpr_window.sv",
+    "rtl/cpr_block_cordic.sv",
+    "rtl/cpr_slot_bus.sv",
+    "rtl/cpr_tile_timebase.sv",
+    "rtl/cpr_accept_pipe.sv",
+    "rtl/cpr_announce_rx.sv",
+    "rtl/cpr_exchange.sv",
+    "rtl/cpr_unwrap.sv",
+    "rtl/cpr_tile_stats.sv",
+    "rtl/cpr_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_in_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cpr_tile_tb",
+    "files": [
+      "model/cpr_model_pkg.sv",
+      "model/cpr_tile_model.sv",
+      "model/cpr_control_model.sv",
+      "model/isabela_cpr_model.sv",
+      "tb/cpr_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+slot=0"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cpr_tile_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cpr_tile/settings.tcl",
+    "sdc": [
+      "constraints/cpr_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Analysis of Phase Recovery Algorithms for DP-QPSK Optical Receivers"
+    ]
+  }
+}
