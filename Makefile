@@ -1,0 +1,126 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-abstract tile-eqcheck tile-early \
+  tile-clean FORCE
+
+all: tile-place tile-abstract tile-eqcheck tile-early
+
+# TILE
+TILE := build/cpr_tile
+TILE_SDC := constraints/cpr_tile.func.sdc
+TILE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cpr_tile.json"))["files"]))' \
+  2>/dev/null)
+STAMPS := $(TILE)/stamps
+
+# A stage runs again when the content of its inputs changes. Its stamp holds their hash and is rewritten only when
+# that changes; a stage that writes a layout is hashed by its DEF.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha1sum $(patsubst %.odb,%.def,$(filter-out FORCE,$^)); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F:.sha1=): inputs changed"; fi
+endef
+
+# SYNTHESIS
+tile-synth: $(TILE)/synth/cpr_tile.v
+
+$(STAMPS)/synth.sha1: $(TILE_FILES) $(TILE_SDC) tools/synth.tcl FORCE
+	@test -n "$(TILE_FILES)" || { echo "no RTL files for cpr_tile in designs/cpr_tile.json"; exit 1; }
+	$(call stamp,$(SYNTH_VT))
+
+$(TILE)/synth/cpr_tile.v: $(STAMPS)/synth.sha1
+	rm -rf $(TILE)/synth && mkdir -p $(TILE)/synth $(TILE)/logs
+	$(call synthesize,cpr_tile,$(TILE_FILES),$(TILE_SDC),$@,$(TILE)/synth/stages,$(TILE)/logs/synth.log)
+
+# LAYOUT
+FLOW_COMMON := flow/common/setup.tcl flow/common/save.tcl flow/cpr_tile/settings.tcl flow/cpr_tile/chains.tcl \
+  tools/laypnr.tcl $(TILE_SDC)
+FLOW_ENV = FLOW_DESIGN=cpr_tile FLOW_VT='$(LAYOUT_VT)' FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE)/reports
+
+tile-floorplan: $(TILE)/3_pdn.odb
+tile-pins: $(TILE)/2_pins.odb
+tile-pdn: $(TILE)/3_pdn.odb
+tile-scan: $(TILE)/4_scan.odb
+tile-place: $(TILE)/5_place.odb
+
+$(STAMPS)/1_floorplan.sha1: $(TILE)/synth/cpr_tile.v flow/cpr_tile/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(LAYOUT_VT))
+
+$(TILE)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha1
+	mkdir -p $(TILE)/logs $(TILE)/reports
+	$(FLOW_ENV) FLOW_NETLIST=$(TILE)/synth/cpr_tile.v FLOW_OUTPUT=$(TILE)/1_floorplan \
+	  $(call place_and_route,flow/cpr_tile/floorplan.tcl,$(TILE)/logs/1_floorplan.log)
+
+# $(call layout_stage,STAGE,PREVIOUS,SCRIPT)
+define layout_stage
+$(STAMPS)/$(1).sha1: $(TILE)/$(2).odb $(3) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$(LAYOUT_VT))
+
+$(TILE)/$(1).odb: $(STAMPS)/$(1).sha1
+	$$(FLOW_ENV) FLOW_INPUT=$(TILE)/$(2).odb FLOW_OUTPUT=$(TILE)/$(1) \
+	  $$(call place_and_route,$(3),$(TILE)/logs/$(1).log)
+endef
+
+$(eval $(call layout_stage,2_pins,1_floorplan,flow/cpr_tile/pins.tcl))
+$(eval $(call layout_stage,3_pdn,2_pins,flow/cpr_tile/pdn.tcl))
+$(eval $(call layout_stage,4_scan,3_pdn,flow/cpr_tile/scan.tcl))
+$(eval $(call layout_stage,5_place,4_scan,flow/cpr_tile/place.tcl))
+
+# ABSTRACT
+# The top places the tile by this view of its latest layout.
+tile-abstract: $(TILE)/abstract/cpr_tile.lef
+
+$(STAMPS)/abstract.sha1: $(TILE)/5_place.odb flow/cpr_tile/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(LAYOUT_VT))
+
+$(TILE)/abstract/cpr_tile.lef: $(STAMPS)/abstract.sha1
+	mkdir -p $(TILE)/abstract
+	$(FLOW_ENV) FLOW_INPUT=$(TILE)/5_place.odb FLOW_OUTPUT=$@ \
+	  $(call place_and_route,flow/cpr_tile/abstract.tcl,$(TILE)/logs/abstract.log)
+
+# EQUIVALENCE
+# The synthesized netlist is proved against the RTL, and the placed netlist against the synthesized one with scan
+# enable low. The scan outputs are tied low in the RTL and carry the chains in layout, so both netlists lose them.
+tile-eqcheck: $(TILE)/eqcheck/rtl/passed $(TILE)/eqcheck/layout/passed
+
+$(STAMPS)/eqcheck_rtl.sha1: $(TILE)/synth/cpr_tile.v $(TILE_FILES) tools/tools.mk FORCE
+	$(call stamp,$(LAYOUT_VT))
+
+$(TILE)/eqcheck/rtl/passed: $(STAMPS)/eqcheck_rtl.sha1
+	rm -f $@ && mkdir -p $(TILE)/eqcheck/rtl/in
+	cp $(TILE)/synth/cpr_tile.v $(TILE)/eqcheck/rtl/in/netlist.v
+	$(call equivalence_to_rtl,cpr_tile,$(TILE_FILES),$(TILE)/eqcheck/rtl,$(TILE)/synth/stages,clk_dsp)
+	touch $@
+
+$(STAMPS)/eqcheck_layout.sha1: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v flow/common/netlist_without_ports.tcl \
+  tools/tools.mk FORCE
+	$(call stamp,$(LAYOUT_VT))
+
+$(TILE)/eqcheck/layout/passed: $(STAMPS)/eqcheck_layout.sha1
+	rm -f $@ && mkdir -p $(TILE)/eqcheck/layout/in
+	$(FLOW_ENV) FLOW_NETLIST=$(TILE)/synth/cpr_tile.v FLOW_DROP_PORTS='scan_out*' \
+	  FLOW_OUTPUT=$(TILE)/eqcheck/layout/in/golden.v \
+	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_golden.log)
+	$(FLOW_ENV) FLOW_INPUT=$(TILE)/5_place.odb FLOW_DROP_PORTS='scan_out*' \
+	  FLOW_OUTPUT=$(TILE)/eqcheck/layout/in/netlist.v \
+	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_netlist.log)
+	$(call equivalence_of_netlists,cpr_tile,$(TILE)/eqcheck/layout,clk_dsp,scan_en_in=0)
+	touch $@
+
+# EARLY SIGN-OFF
+tile-early: $(TILE)/early.log
+
+$(STAMPS)/early.sha1: $(TILE)/5_place.odb constraints/cpr_tile.func.sdc constraints/cpr_tile.shift.sdc \
+  signoff/cpr_tile.toml signoff/cpr_tile.limits.toml FORCE
+	$(call stamp)
+
+$(TILE)/early.log: $(STAMPS)/early.sha1
+	signoff run signoff/cpr_tile.toml --early $(TILE)/5_place.def -j $(THREADS) > $(TILE)/early.out 2>&1; \
+	  status=$$?; tail -1 $(TILE)/early.out; exit $$status
+	cp $(TILE)/early.out $@
+
+tile-clean:
+	rm -rf $(TILE)/synth $(TILE)/stamps $(TILE)/logs $(TILE)/reports $(TILE)/eqcheck $(TILE)/abstract $(TILE)/[0-9]_* \
+	  $(TILE)/early.*
+
+FORCE:

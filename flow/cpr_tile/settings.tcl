@@ -1,0 +1,25 @@
+# FLOORPLAN
+set utilization 0.54
+set height_per_width 3.0
+set core_margin 1.08
+set tap_distance 25
+
+# PINS
+# East and west pins take every third M4 track; north and south pins every third M5 track, or every second
+# where the band would not fit the width.
+set side_pin_step 3
+set end_pin_steps {3 2}
+
+# GRID
+# M5 straps are the tile's supply pins. Pins on the north and south edges keep this clearance from them.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.88
+set strap_offset 1.2
+set strap_clearance 0.06
+
+# SCAN
+set scan_strip_height 4.0
+
+# PLACEMENT
+set place_density 0.68
