@@ -393,6 +393,87 @@ Reset of one domain alone
 Physical plan
 -------------
 
-The floorplan, clock and power figures are derived in the sections below from the first synthesis. They follow the
-architecture: tiles in one row in folded order, all R0, channels of at most 10 um that hold only clock buffers, the
-control at the west end, M1 to M5 in the tile, M1 to M7 at the top and M8 to M9 for power.
+The tiles sit in one row in folded order, all R0, with channels of at most 10 um that hold only clock buffers, and the
+control at the west end. Signals use M1 to M5 in the tile and M1 to M7 at the top, and M8 and M9 carry power. The
+figures below come from the first synthesis of the full design (``BLOCK_SYMBOLS = 4``).
+
+Size
+~~~~
+
+The first synthesis gave 25,183 cells for a tile (3,351 registers, 3,324 um2) and about 8,400 for the control, so the
+block holds 16 x 25,183 + 8,400 = 411,300 cells before scan, clock tree and repair, against the 427,000 planned.
+At ``BLOCK_SYMBOLS = 8`` a tile needs one block CORDIC instead of two and three taps instead of five, about 4,300
+fewer cells by the syntheses of those modules, which takes the block further below the plan, so we keep ``B = 4``.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+- The core is sized from the synthesized cell area of 3,324 um2 at 54% utilization and about 1:3. The width is
+  sqrt(6,156 / 3) = 45.3 um, or 839 sites of 0.054 um, and the height is 504 rows of 0.27 um, 136.08 um. The die adds
+  1.08 um on every side: 47.466 x 138.24 um.
+- The east and west edges carry 541 pins each and the clock, on every third M4 track (0.144 um): a band of 77.9 um
+  centred on the edge, with ``clk_dsp`` at mid-height on the west edge. A signal that crosses the tile has its pins at
+  the same height on both edges.
+- ``sym_data`` takes every third M5 track on the north edge and ``phase_data`` the same on the south edge, between the
+  M5 supply straps (0.12 um wide, 2.88 um pitch), which are the tile's supply pins.
+- Scan adds 3,351 flops in 8 chains of 418 or 419.
+
+Tile constraints
+~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the tile's registers, and the setup uncertainty is taken once
+on each tile-to-tile path, so a tile's budget comes out of 941 - 28 = 913 ps and the port delay is the rest.
+
+============================================= ========== =============================
+port group                                    budget     delay in the SDC (max)
+============================================= ========== =============================
+inputs to registers (tracks, chains, scan)    150 ps     913 - 150 = 763 ps
+registered outputs                            150 ps     913 - 150 = 763 ps
+``dq_*_in``, ``vb_in`` (capture)              120 ps     913 - 120 = 793 ps
+``dq_*_out``, ``vb_out`` (launch)             120 ps     913 - 120 = 793 ps
+slot bus feedthrough                          60 ps      port to port
+window track feedthrough                      60 ps      port to port
+``sym_data``                                             445 + 30 ps of top wire = 475 ps
+``phase_data``                                           450 ps
+============================================= ========== =============================
+
+- A value on a slot bus crosses at most eight tiles in a cycle: 120 + 7 x 60 + 120 = 660 ps, which leaves the
+  unshared clock paths (5% of about 550 ps at each end) and the 30 ps spread between tile clock pins inside 913 ps.
+  A register-to-pin path at SS takes 62 ps of clock to QN, 30 ps for the inverter that the QN-only scan flop needs and
+  37 ps for the port buffer, which is why registered outputs get 150 ps.
+- Hold across a channel needs at least 85 ps at FF (review finding R9). A tile takes 40 ps of clock-to-pin at the
+  launching end and 45 ps of pin-to-register at the capturing end. The channels take no hold buffers.
+- ``phase_data`` must not change before the derotator's clock, which arrives 595 ps after the block's pin while a tile
+  flop can be clocked from about 480 ps (review finding S2). The tile gives it at least 70 ps from its mean clock
+  arrival to the pin.
+- Inputs are driven by BUFx4_ASAP7_75t_L. An output to the next tile drives 10 um of M4 and that tile's input buffer,
+  taken as 4 fF; ``phase_data`` drives 10 fF.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+- The slot pitch is the tile width plus the channel, rounded down to the common grid of the 0.054 um site and the
+  0.048 um M5 pitch (0.432 um): 58.32 um, which leaves channels of 9.72 um. Slot 0 starts at x = 34.128 um, so the
+  control region is 24.4 um wide. Slot 15 ends at 957.528 um, followed by a gap for the east loop-back and rows for the
+  ties. The die is 977.454 x 154.44 um.
+- Tile y positions lie on a 2.16 um grid (the common multiple of the 0.27 um row and the 0.048 um M4 pitch), so every
+  tile pin lies on a top-level M4 track and faces its partner straight across the channel.
+- Rows exist only in the control region, the channels and the tie rows. Hard placement blockages cover the channels
+  except their tap columns, and the clock buffers are placed there by the clock script.
+- ``eq_data`` and ``dr_phase`` pins sit at the x of the tile pins they join.
+
+Clock
+~~~~~
+
+- Top tree from the ``clk_dsp`` pin in the channel between slots 7 and 8: a balanced spine on M6/M7 over the row,
+  buffers only in channels, one leaf buffer per tile next to its clock pin and a branch to the control. Budget at SS:
+  pin to tile clock pin at most 300 ps, spread between tile pins at most 30 ps.
+- Tile tree: at most 250 ps from the tile pin to any flop at SS, skew at most 40 ps.
+- Block totals by flat timing: insertion at most 595 ps at SS and skew within ``clk_dsp`` at most 100 ps.
+
+Power
+~~~~~
+
+The tile has M1/M2 rails and M5 straps, which are its supply pins, and keeps its static drop under 0.5%. The top has
+M3 straps over its rows, an M6/M7 mesh onto the tile straps and an M8/M9 mesh fed at modelled bumps, and keeps its own
+drop under 2.5%, so the two add up to the 3% of the requirements.
