@@ -44,7 +44,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+slot=0"
+      "+slot=0 +seed=11",
+      "+slot=1 +seed=12",
+      "+slot=2 +seed=13",
+      "+slot=3 +seed=14",
+      "+slot=14 +seed=25",
+      "+slot=15 +seed=26",
+      "+slot=7 +seed=18"
     ]
   },
   "spec": "doc/plan.rst",

@@ -68,7 +68,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=reset_dsp +seed=2",
+      "+test=reset_apb +seed=3",
+      "+test=gaps +seed=4",
+      "+test=class_switch +seed=5",
+      "+test=crossings +seed=6",
+      "+test=apb_map +seed=7",
+      "+test=snr_edges +seed=8"
     ]
   },
   "spec": "doc/plan.rst",
