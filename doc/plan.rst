@@ -386,8 +386,9 @@ Reset of one domain alone
   accepted frame, ``dr_valid`` stays low until 20 cycles after it, and the statistics start a fresh interval. The APB
   registers keep their values; the ``clk_dsp`` side asks for them again (``need_cfg``) and announces the wanted row
   before it accepts a frame. Reads of the statistics registers while ``ready`` is 0 end with ``apb_pslverr``.
-- ``presetn`` alone: the APB registers return to their defaults and the APB side sends them once more (``dirty`` is 1
-  after reset). The datapath keeps running and switches to the default row through an ordinary announcement.
+- ``presetn`` alone: every register of the APB side, ``cfg_req`` and ``cfg_held`` included, takes its reset value,
+  so the ``clk_dsp`` side may already copy the defaults during the APB reset, and the APB side sends them once more
+  when it leaves reset (``dirty`` is 1 after reset). The datapath keeps running and switches to the default row through an ordinary announcement.
   ``apb_pready`` is low while the APB side is in reset, so no access completes then.
 
 Physical plan
