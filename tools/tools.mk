@@ -87,3 +87,7 @@ define equivalence_of_netlists
 	  $(call equivalence_common,$(3)); } > $(2)/job.yaml
 	$(call run_equivalence,$(2))
 endef
+
+# SIMULATION
+# $(call simulate,FILES,TOP,LOG) runs a bench from a file list in four states, with the cell models' timing off.
+simulate = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 > $(3) 2>&1
