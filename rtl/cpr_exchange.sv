@@ -43,9 +43,9 @@ module cpr_exchange #(
 
   // FRAME WRAP
   // A tap register holds the own part of frame c - 7 and the forwarded part of frame c - 8 of the tiles it hears.
-  // The window registers load in cycle F + 8, so a block of frame F + x still needs 2 - x registers after the tap
-  // register if it came as an own part and 1 - x if forwarded. Even slots hear the predecessor side eastbound and
-  // odd slots westbound. Delays after the tap register, by logical tile:
+  // The window registers hold frame F in cycle F + 9, so a block of frame F + x needs 2 - x registers after the tap
+  // register, the window register included, if it came as an own part and 1 - x if forwarded. Even slots hear the
+  // predecessor side eastbound and odd slots westbound. Registers after the tap register, by logical tile:
   //
   //   tile       predecessor    second predecessor   successor     second successor
   //   0          15, F-1: 3     14, F-1: 2           1, F: 2       2, F: 1
@@ -54,7 +54,7 @@ module cpr_exchange #(
   //   14         13, F: 2       12, F: 1             15, F: 2      0, F+1: 0
   //   15         14, F: 2       13, F: 1             0, F+1: 1     1, F+1: 0
   //
-  // Delay 0 means that the window register takes the pin, next to the tap register.
+  // A count of 0 means that the window register takes the pin, beside the tap register.
   logic [OWN-1:0] eb_own_d1;
   logic [OWN-1:0] eb_own_d2;
   logic [OWN-1:0] eb_forward_d1;

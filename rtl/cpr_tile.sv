@@ -266,7 +266,7 @@ module cpr_tile #(
   );
 
   // STATISTICS
-  // Symbol 0 gives the power sample, polarization X in even frames and Y in odd ones.
+  // Symbol 0 gives the power sample, X in even frames and Y in odd ones. frame_count is already one frame ahead.
   logic [7:0]  power_i;
   logic [7:0]  power_q;
   logic [15:0] power2;

@@ -39,8 +39,8 @@ module cpr_tile_stats #(
       sum2 <= '0;
       sum4 <= '0;
     end else if (latch_pulse) begin
-      sum2 <= accept[3] ? 32'(power2_d) : 32'd0;
-      sum4 <= accept[3] ? 40'(power4) : 40'd0;
+      sum2 <= 32'(power2_d) & {32{accept[3]}};
+      sum4 <= 40'(power4) & {40{accept[3]}};
     end else begin
       sum2 <= sum2 + 32'(power2_d);
       sum4 <= sum4 + 40'(power4);
@@ -154,7 +154,7 @@ module cpr_tile_stats #(
     if (tile_reset) begin
       sum_increment <= '0;
     end else if (chain_load) begin
-      sum_increment <= accept[19] ? 40'(term_d) : 40'd0;
+      sum_increment <= 40'(term_d) & {40{accept[19]}};
     end else begin
       sum_increment <= sum_increment + 40'(term_d);
     end

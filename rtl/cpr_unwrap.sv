@@ -2,19 +2,19 @@
 module cpr_unwrap #(
   parameter int NB = 2
 ) (
-  input  logic           clk,
-  input  logic           tile_reset,
-  input  logic [3:0]     slot,
-  input  logic           accept_15,     // acceptance of frame c - 15
-  input  logic [NB*12-1:0] angle,       // block angles of frame c - 14
-  input  logic [11:0]    pred_last,     // predecessor's last raw estimate, frame c - 15
-  output logic [NB*12-1:0] increment,   // r[k] - r[k-1] of frame c - 15, wrapped to 12 bits
-  output logic [1:0]     dq_eb_launch,  // D of frame c - 16
-  output logic [1:0]     dq_wb_launch,
-  input  logic [29:0]    dq_eb_in,
-  input  logic [29:0]    dq_wb_in,
-  output logic [1:0]     frame_carry,   // Q of frame c - 18
-  output logic [NB*12-1:0] phase        // phases of frame c - 20
+  input  logic             clk,
+  input  logic             tile_reset,
+  input  logic [3:0]       slot,
+  input  logic             accept_15,     // acceptance of frame c - 15
+  input  logic [NB*12-1:0] angle,         // block angles of frame c - 14
+  input  logic [11:0]      pred_last,     // predecessor's last raw estimate, frame c - 15
+  output logic [NB*12-1:0] increment,     // r[k] - r[k-1] of frame c - 15, wrapped to 12 bits
+  output logic [1:0]       dq_eb_launch,  // D of frame c - 16
+  output logic [1:0]       dq_wb_launch,
+  input  logic [29:0]      dq_eb_in,
+  input  logic [29:0]      dq_wb_in,
+  output logic [1:0]       frame_carry,   // Q of frame c - 18
+  output logic [NB*12-1:0] phase          // phases of frame c - 20
 );
 
   // RAW ESTIMATES
