@@ -1,0 +1,140 @@
+proc fail {message} {
+  puts "flat_timing: FAIL: $message"
+  exit 1
+}
+
+# INPUTS
+# Settings are kept in one array, since the constraints are read into the same namespace and set names of their own.
+foreach name {TIMING_TOP TIMING_MODE TIMING_CORNER TIMING_SDC TIMING_NETLISTS TIMING_SPEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set flat(top) $::env(TIMING_TOP)
+set flat(mode) $::env(TIMING_MODE)
+set flat(corner) $::env(TIMING_CORNER)
+set flat(block) [expr {[info exists ::env(TIMING_BLOCK)] ? $::env(TIMING_BLOCK) : ""}]
+set flat(block_spef) [expr {$flat(block) eq "" ? "" : $::env(TIMING_BLOCK_SPEF)}]
+foreach file [concat $::env(TIMING_NETLISTS) $::env(TIMING_SDC) $::env(TIMING_SPEF) $flat(block_spef)] {
+  if {![file isfile $file]} {
+    fail "missing $file"
+  }
+}
+if {$flat(corner) ni {SS FF}} {
+  fail "no corner $flat(corner)"
+}
+
+# Limits of the whole block at SS, from the clk_dsp pin to the flops.
+set flat(insertion_limit) [expr {[info exists ::env(TIMING_INSERTION_PS)] ? $::env(TIMING_INSERTION_PS) : 595}]
+set flat(skew_limit) [expr {[info exists ::env(TIMING_SKEW_PS)] ? $::env(TIMING_SKEW_PS) : 100}]
+
+# LIBRARIES
+# The kit has two views of the RVT SIMPLE cells at FF; the older is the one its other corners match.
+foreach vt {RVT LVT SLVT} {
+  foreach kind {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${kind}_${vt}_$flat(corner)_nldm_*.lib*]] 0]
+  }
+}
+
+# DESIGN
+foreach netlist $::env(TIMING_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $flat(top)
+set flat(instances) {}
+if {$flat(block) ne ""} {
+  set flat(instances) [lsort [lmap cell [get_cells *] {
+    expr {[get_property $cell ref_name] eq $flat(block) ? [get_full_name $cell] : [continue]}
+  }]]
+  if {![llength $flat(instances)]} {
+    fail "no instance of $flat(block) in $flat(top)"
+  }
+}
+
+# PARASITICS
+# The port budgets of the constraints take the clock arrivals that the parasitics give, and a load that the
+# constraints set is timed wrongly until the parasitics are read again, so they are read before and after.
+proc read_parasitics {} {
+  read_spef $::env(TIMING_SPEF)
+  foreach instance $::flat(instances) {
+    read_spef -path $instance $::flat(block_spef)
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+puts "flat_timing: $flat(top), $flat(mode) at $flat(corner),\
+  [llength $flat(instances)] instances of [expr {$flat(block) eq {} ? {no block} : $flat(block)}]"
+report_parasitic_annotation
+
+# SLACK
+proc figure {args} {
+  with_output_to_variable text [concat $args -digits 2]
+  lindex $text end
+}
+
+set flat(faults) {}
+set flat(checked) [expr {$flat(corner) eq "SS" ? {max} : {max min}}]
+foreach side {max min} kind {setup hold} {
+  set worst [figure report_worst_slack -$side]
+  set total [figure report_tns -$side]
+  puts [format "flat_timing: %-5s %-6s %s  worst slack %9.2f ps  TNS %11.2f ps" $flat(mode) $kind $flat(corner) \
+    $worst $total]
+  if {$side in $flat(checked) && $worst < 0} {
+    lappend flat(faults) "$kind slack $worst ps in $flat(mode) at $flat(corner)"
+  }
+}
+
+# CLOCK
+# Insertion delay and skew of clk_dsp at SS, from the clock pin to the clock pin of every rising-edge flop, by the
+# late arrivals, so that the derate is in the insertion and scales the whole spread alike.
+proc late_rise {pin} {
+  with_output_to_variable text [list report_arrival -digits 2 $pin]
+  if {[regexp {\(clk_dsp \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+if {$flat(corner) eq "SS"} {
+  set start [late_rise [get_ports clk_dsp]]
+  if {$start eq ""} {
+    fail "no arrival of clk_dsp at its pin"
+  }
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk_dsp -edge_triggered -clock_pins] {
+    set late [late_rise $pin]
+    if {$late eq ""} {
+      lappend flat(faults) "no clk_dsp arrival at [get_full_name $pin]"
+      continue
+    }
+    lappend arrivals [list [expr {$late - $start}] [get_full_name $pin]]
+  }
+  if {![llength $arrivals]} {
+    fail "no flop on clk_dsp"
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest first
+  lassign [lindex $arrivals end] latest last
+  set skew [expr {$latest - $earliest}]
+  puts [format "flat_timing: clk_dsp to %d flops: insertion %.2f to %.2f ps (limit %s), skew %.2f ps (limit %s)" \
+    [llength $arrivals] $earliest $latest $flat(insertion_limit) $skew $flat(skew_limit)]
+  puts "  earliest $first"
+  puts "  latest $last"
+  if {$latest > $flat(insertion_limit)} {
+    lappend flat(faults) [format "insertion delay %.2f ps over %s ps" $latest $flat(insertion_limit)]
+  }
+  if {$skew > $flat(skew_limit)} {
+    lappend flat(faults) [format "skew %.2f ps over %s ps" $skew $flat(skew_limit)]
+  }
+}
+
+foreach fault $flat(faults) {
+  puts "  $fault"
+}
+if {[llength $flat(faults)]} {
+  fail "[llength $flat(faults)] limits missed in $flat(mode) at $flat(corner)"
+}
+puts "flat_timing: PASS: $flat(mode) at $flat(corner)"
