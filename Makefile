@@ -1,10 +1,10 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-abstract tile-eqcheck tile-early \
-  tile-clean FORCE
+.PHONY: all tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
+  tile-abstract tile-eqcheck tile-early tile-clean FORCE
 
-all: tile-place tile-abstract tile-eqcheck tile-early
+all: tile-final tile-views tile-eqcheck tile-early
 
 # TILE
 TILE := build/cpr_tile
@@ -34,7 +34,7 @@ $(TILE)/synth/cpr_tile.v: $(STAMPS)/synth.sha1
 
 # LAYOUT
 FLOW_COMMON := flow/common/setup.tcl flow/common/save.tcl flow/cpr_tile/settings.tcl flow/cpr_tile/chains.tcl \
-  tools/laypnr.tcl $(TILE_SDC)
+  flow/cpr_tile/scan_enable.tcl flow/cpr_tile/slvt.tcl flow/cpr_tile/feedthroughs.tcl tools/laypnr.tcl $(TILE_SDC)
 FLOW_ENV = FLOW_DESIGN=cpr_tile FLOW_VT='$(LAYOUT_VT)' FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE)/reports
 
 tile-floorplan: $(TILE)/3_pdn.odb
@@ -51,35 +51,84 @@ $(TILE)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha1
 	$(FLOW_ENV) FLOW_NETLIST=$(TILE)/synth/cpr_tile.v FLOW_OUTPUT=$(TILE)/1_floorplan \
 	  $(call place_and_route,flow/cpr_tile/floorplan.tcl,$(TILE)/logs/1_floorplan.log)
 
-# $(call layout_stage,STAGE,PREVIOUS,SCRIPT)
+# $(call layout_stage,STAGE,PREVIOUS,SCRIPT[,SETTINGS]); SETTINGS are more FLOW_ variables for the stage.
 define layout_stage
 $(STAMPS)/$(1).sha1: $(TILE)/$(2).odb $(3) $(FLOW_COMMON) FORCE
-	$$(call stamp,$$(LAYOUT_VT))
+	$$(call stamp,$$(LAYOUT_VT) $(4))
 
 $(TILE)/$(1).odb: $(STAMPS)/$(1).sha1
-	$$(FLOW_ENV) FLOW_INPUT=$(TILE)/$(2).odb FLOW_OUTPUT=$(TILE)/$(1) \
+	$$(FLOW_ENV) $(4) FLOW_INPUT=$(TILE)/$(2).odb FLOW_OUTPUT=$(TILE)/$(1) \
 	  $$(call place_and_route,$(3),$(TILE)/logs/$(1).log)
 endef
+
+# From the clock tree on, setup is repaired at SS and hold at FF, both loaded.
+TWO_CORNERS := FLOW_CORNERS="SS FF"
+BUILT_TREE := $(TWO_CORNERS) FLOW_TREE_BUILT=1
+
+tile-cts: $(TILE)/6_cts.odb
+tile-route: $(TILE)/7_route.odb
+tile-final: $(TILE)/final.odb $(TILE)/final.gds
 
 $(eval $(call layout_stage,2_pins,1_floorplan,flow/cpr_tile/pins.tcl))
 $(eval $(call layout_stage,3_pdn,2_pins,flow/cpr_tile/pdn.tcl))
 $(eval $(call layout_stage,4_scan,3_pdn,flow/cpr_tile/scan.tcl))
 $(eval $(call layout_stage,5_place,4_scan,flow/cpr_tile/place.tcl))
+$(eval $(call layout_stage,6_cts,5_place,flow/cpr_tile/cts.tcl,$(TWO_CORNERS)))
+$(eval $(call layout_stage,7_route,6_cts,flow/cpr_tile/route.tcl,$(BUILT_TREE)))
+$(eval $(call layout_stage,final,7_route,flow/cpr_tile/final.tcl,$(BUILT_TREE)))
 
-# ABSTRACT
-# The top places the tile by this view of its latest layout.
+# GDS
+# The cells' layouts replace their LEF views in the stream of the final DEF.
+KIT_GDS = $(foreach vt,$(LAYOUT_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(LAYOUT_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+
+$(STAMPS)/gds.sha1: $(TILE)/final.odb flow/common/gds.py FORCE
+	$(call stamp,$(KIT_GDS) $(KIT_LEFS))
+
+$(TILE)/final.gds: $(STAMPS)/gds.sha1
+	GDS_DEF=$(TILE)/final.def GDS_LEFS='$(KIT_LEFS)' GDS_CELLS='$(KIT_GDS)' \
+	  GDS_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt GDS_OUTPUT=$@ \
+	  $(TIMED) $(TILE)/logs/gds.log.time klayout -b -r flow/common/gds.py > $(TILE)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TILE)/logs/gds.log; exit 1; }
+
+# VIEWS
+# The top places the tile by its abstract and times it by one Liberty view and one SPEF for each corner. Each view
+# is written in a session with its own corner alone, from constraints without the driving cells, so that the clock
+# port's driver stays out of every arc.
+VIEW_CORNERS := SS TT FF
+VIEWS := $(TILE)/views
+VIEW_SDC := $(VIEWS)/cpr_tile.sdc
+
+tile-views: $(TILE)/abstract/cpr_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cpr_tile_$(corner).lib)
 tile-abstract: $(TILE)/abstract/cpr_tile.lef
 
-$(STAMPS)/abstract.sha1: $(TILE)/5_place.odb flow/cpr_tile/abstract.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/abstract.sha1: $(TILE)/final.odb flow/cpr_tile/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(LAYOUT_VT))
 
 $(TILE)/abstract/cpr_tile.lef: $(STAMPS)/abstract.sha1
 	mkdir -p $(TILE)/abstract
-	$(FLOW_ENV) FLOW_INPUT=$(TILE)/5_place.odb FLOW_OUTPUT=$@ \
+	$(FLOW_ENV) FLOW_INPUT=$(TILE)/final.odb FLOW_OUTPUT=$@ \
 	  $(call place_and_route,flow/cpr_tile/abstract.tcl,$(TILE)/logs/abstract.log)
 
+$(VIEW_SDC): $(TILE_SDC)
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+# $(call view,CORNER)
+define view
+$(STAMPS)/view_$(1).sha1: $(TILE)/final.odb $(VIEW_SDC) flow/cpr_tile/view.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,$$(LAYOUT_VT))
+
+$(VIEWS)/cpr_tile_$(1).lib: $(STAMPS)/view_$(1).sha1
+	$$(FLOW_ENV) FLOW_SDC=$(VIEW_SDC) FLOW_CORNERS=$(1) FLOW_TREE_BUILT=1 FLOW_INPUT=$(TILE)/final.odb \
+	  FLOW_OUTPUT=$(VIEWS)/cpr_tile_$(1) $$(call place_and_route,flow/cpr_tile/view.tcl,$(TILE)/logs/view_$(1).log)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
+
 # EQUIVALENCE
-# The synthesized netlist is proved against the RTL, and the placed netlist against the synthesized one with scan
+# The synthesized netlist is proved against the RTL, and the final netlist against the synthesized one with scan
 # enable low. The scan outputs are tied low in the RTL and carry the chains in layout, so both netlists lose them.
 tile-eqcheck: $(TILE)/eqcheck/rtl/passed $(TILE)/eqcheck/layout/passed
 
@@ -92,7 +141,7 @@ $(TILE)/eqcheck/rtl/passed: $(STAMPS)/eqcheck_rtl.sha1
 	$(call equivalence_to_rtl,cpr_tile,$(TILE_FILES),$(TILE)/eqcheck/rtl,$(TILE)/synth/stages,clk_dsp)
 	touch $@
 
-$(STAMPS)/eqcheck_layout.sha1: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v flow/common/netlist_without_ports.tcl \
+$(STAMPS)/eqcheck_layout.sha1: $(TILE)/final.odb $(TILE)/synth/cpr_tile.v flow/common/netlist_without_ports.tcl \
   tools/tools.mk FORCE
 	$(call stamp,$(LAYOUT_VT))
 
@@ -101,7 +150,7 @@ $(TILE)/eqcheck/layout/passed: $(STAMPS)/eqcheck_layout.sha1
 	$(FLOW_ENV) FLOW_NETLIST=$(TILE)/synth/cpr_tile.v FLOW_DROP_PORTS='scan_out*' \
 	  FLOW_OUTPUT=$(TILE)/eqcheck/layout/in/golden.v \
 	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_golden.log)
-	$(FLOW_ENV) FLOW_INPUT=$(TILE)/5_place.odb FLOW_DROP_PORTS='scan_out*' \
+	$(FLOW_ENV) FLOW_INPUT=$(TILE)/final.odb FLOW_DROP_PORTS='scan_out*' \
 	  FLOW_OUTPUT=$(TILE)/eqcheck/layout/in/netlist.v \
 	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_netlist.log)
 	$(call equivalence_of_netlists,cpr_tile,$(TILE)/eqcheck/layout,clk_dsp,scan_en_in=0)
@@ -120,7 +169,9 @@ $(TILE)/early.log: $(STAMPS)/early.sha1
 	cp $(TILE)/early.out $@
 
 tile-clean:
-	rm -rf $(TILE)/synth $(TILE)/stamps $(TILE)/logs $(TILE)/reports $(TILE)/eqcheck $(TILE)/abstract $(TILE)/[0-9]_* \
-	  $(TILE)/early.*
+	rm -rf $(TILE)/synth $(TILE)/stamps $(TILE)/logs $(TILE)/reports $(TILE)/eqcheck $(TILE)/abstract $(TILE)/views \
+	  $(TILE)/[0-9]_* $(TILE)/final.* $(TILE)/early.*
 
 FORCE:
+
+-include flow/isabela_cpr/top.mk

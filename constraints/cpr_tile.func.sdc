@@ -34,7 +34,7 @@ set output_min [expr {8 - 40}]
 # WINDOW TRACKS
 set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {eb_t0_in* eb_t1_in* wb_t0_in* wb_t1_in*}]
 set_input_delay {*}$outside -min $input_min [get_ports {eb_t0_in* eb_t1_in* wb_t0_in* wb_t1_in*}]
-set_output_delay {*}$outside -max [expr {$usable - 120}] [get_ports {eb_t1_out* wb_t1_out*}]
+set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {eb_t1_out* wb_t1_out*}]
 set_output_delay {*}$outside -min $output_min [get_ports {eb_t1_out* wb_t1_out*}]
 
 # The t0 outputs are the t1 inputs passed on as buffered wire. Their delays leave 60 ps pin to pin behind the input
@@ -43,16 +43,22 @@ set_output_delay {*}$outside -max [expr {150 - 60}] [get_ports {eb_t0_out* wb_t0
 set_output_delay {*}$outside -min [expr {8 - $input_min}] [get_ports {eb_t0_out* wb_t0_out*}]
 
 # SLOT BUSES
-set_input_delay {*}$outside -max [expr {$usable - 100}] [get_ports {dq_eb_in* dq_wb_in* vb_in*}]
+set_input_delay {*}$outside -max [expr {$usable - 120}] [get_ports {dq_eb_in* dq_wb_in* vb_in*}]
 set_input_delay {*}$outside -min $input_min [get_ports {dq_eb_in* dq_wb_in* vb_in*}]
-set_output_delay {*}$outside -max [expr {$usable - 95}] [get_ports {dq_eb_out* dq_wb_out* vb_out*}]
+set_output_delay {*}$outside -max [expr {$usable - 120}] [get_ports {dq_eb_out* dq_wb_out* vb_out*}]
 set_output_delay {*}$outside -min $output_min [get_ports {dq_eb_out* dq_wb_out* vb_out*}]
 
-# A slot crosses up to eight tiles in one cycle, so each tile passes the buses on within 47 ps pin to pin.
-# The bounds add back the port delays and the uncertainty that the timer takes off a port-to-port path.
-set_max_delay [expr {($usable - 100) + 47 + ($usable - 95) + 28}] -from [get_ports dq_eb_in*] -to [get_ports dq_eb_out*]
-set_max_delay [expr {($usable - 100) + 47 + ($usable - 95) + 28}] -from [get_ports dq_wb_in*] -to [get_ports dq_wb_out*]
-set_max_delay [expr {($usable - 100) + 47 + ($usable - 95) + 28}] -from [get_ports vb_in*] -to [get_ports vb_out*]
+# A slot passes through up to seven tiles between its registers in one cycle, so each tile passes the buses on
+# within 60 ps pin to pin. The bounds add back the port delays and the uncertainty that the timer takes off a
+# port-to-port path. They also take in the late clock arrival at the input delay's reference register, from which
+# the timer starts such a path and which the bound itself leaves out (with several corners loaded, the slow one's).
+if {[catch {mean_clock_arrival clk_dsp} latency]} {
+  set latency [mean_clock_arrival clk_dsp SS]
+}
+set passing [expr {2 * ($usable - 120) + 60 + 28 + 1.05 * $latency}]
+set_max_delay $passing -from [get_ports dq_eb_in*] -to [get_ports dq_eb_out*]
+set_max_delay $passing -from [get_ports dq_wb_in*] -to [get_ports dq_wb_out*]
+set_max_delay $passing -from [get_ports vb_in*] -to [get_ports vb_out*]
 
 # Passing through, the slot buses need no more hold than a wire; the registers at both ends keep their own shares.
 set_min_delay [expr {$input_min - 8 + $output_min}] -from [get_ports dq_eb_in*] -to [get_ports dq_eb_out*]
@@ -62,7 +68,7 @@ set_min_delay [expr {$input_min - 8 + $output_min}] -from [get_ports vb_in*] -to
 # CHAINS
 set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {bc_in* st_in* pos_in* rst_in_n}]
 set_input_delay {*}$outside -min $input_min [get_ports {bc_in* st_in* pos_in* rst_in_n}]
-set_output_delay {*}$outside -max [expr {$usable - 120}] [get_ports {bc_out* st_out* pos_out* rst_out_n}]
+set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {bc_out* st_out* pos_out* rst_out_n}]
 set_output_delay {*}$outside -min $output_min [get_ports {bc_out* st_out* pos_out* rst_out_n}]
 
 # SYMBOLS AND PHASES
@@ -70,12 +76,15 @@ set_output_delay {*}$outside -min $output_min [get_ports {bc_out* st_out* pos_ou
 set_input_delay {*}$outside -max [expr {445 + 30}] [get_ports sym_data*]
 set_input_delay {*}$outside -min $input_min [get_ports sym_data*]
 set_output_delay {*}$outside -max 450 [get_ports phase_data*]
-set_output_delay {*}$outside -min $output_min [get_ports phase_data*]
+
+# The derotator at the top is clocked up to 115 ps after the earliest tile registers, so the phases hold for 70 ps
+# after the tile's mean clock arrival.
+set_output_delay {*}$outside -min [expr {8 - 70}] [get_ports phase_data*]
 
 # SCAN
 set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {scan_in* scan_en_in}]
 set_input_delay {*}$outside -min $input_min [get_ports {scan_in* scan_en_in}]
-set_output_delay {*}$outside -max [expr {$usable - 120}] [get_ports {scan_out* scan_en_out}]
+set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {scan_out* scan_en_out}]
 set_output_delay {*}$outside -min $output_min [get_ports {scan_out* scan_en_out}]
 
 # The chains carry data only while shifting, and the shift constraints time them. In functional operation the next

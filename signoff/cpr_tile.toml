@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the eight chains stitched after the floorplan"
 
+[[allow]]
+what = "constant_output"
+names = ["vb_out[0]"]
+reason = "each tile drives slot 0 of the valid bus low; only the control launches acceptance bits"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -81,77 +86,77 @@ input_ns = [-0.037, 0.763]
 [[timing.port]]
 name = "dq_eb_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.813]
+input_ns = [-0.037, 0.793]
 
 [[timing.port]]
 name = "dq_wb_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.813]
+input_ns = [-0.037, 0.793]
 
 [[timing.port]]
 name = "vb_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.813]
+input_ns = [-0.037, 0.793]
 
 [[timing.port]]
 name = "eb_t1_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.793]
+output_ns = [-0.032, 0.763]
 
 [[timing.port]]
 name = "wb_t1_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.793]
+output_ns = [-0.032, 0.763]
 
 [[timing.port]]
 name = "bc_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.793]
+output_ns = [-0.032, 0.763]
 
 [[timing.port]]
 name = "st_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.793]
+output_ns = [-0.032, 0.763]
 
 [[timing.port]]
 name = "pos_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.793]
+output_ns = [-0.032, 0.763]
 
 [[timing.port]]
 name = "rst_out_n"
 modes = ["func"]
-output_ns = [-0.032, 0.793]
+output_ns = [-0.032, 0.763]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.793]
+output_ns = [-0.032, 0.763]
 
 [[timing.port]]
 name = "scan_en_out"
 modes = ["func"]
-output_ns = [-0.032, 0.793]
+output_ns = [-0.032, 0.763]
 
 [[timing.port]]
 name = "dq_eb_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.818]
+output_ns = [-0.032, 0.793]
 
 [[timing.port]]
 name = "dq_wb_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.818]
+output_ns = [-0.032, 0.793]
 
 [[timing.port]]
 name = "vb_out*"
 modes = ["func"]
-output_ns = [-0.032, 0.818]
+output_ns = [-0.032, 0.793]
 
 [[timing.port]]
 name = "phase_data*"
 modes = ["func"]
-output_ns = [-0.032, 0.45]
+output_ns = [-0.062, 0.45]
 load_ff = 10
 
 [[timing.port]]

@@ -5,10 +5,7 @@ source flow/cpr_tile/settings.tcl
 global_placement -timing_driven -density $place_density
 
 # REPAIR
-# Scan enable is held low by the functional constraints, which would leave it without a port buffer and its net
-# without a tree to the scan flops. It is set free here, with its paths untimed; the shift constraints time them.
-unset_case_analysis [get_ports scan_en_in]
-set_false_path -from [get_ports scan_en_in]
+source flow/cpr_tile/scan_enable.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
@@ -18,22 +15,7 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
-# THRESHOLD VOLTAGES
-# Repair swaps late cells to SLVT, which may make up at most 32% of the cells.
-set cells 0
-set fast 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr fast
-  }
-}
-puts [format "SLVT: %d of %d cells (%.1f%%)" $fast $cells [expr {100.0 * $fast / $cells}]]
-if {$fast > 0.32 * $cells} {
-  error "over 32% of the cells are SLVT"
-}
+source flow/cpr_tile/slvt.tcl
 
 # REPORTS
 estimate_parasitics -placement

@@ -126,7 +126,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       drop_unused $driver
     }
   }
-  set out_buffer [odb::dbInst_create $block $buffer [$scan_out getName]_buffer]
+  set out_buffer [odb::dbInst_create $block $buffer [regsub -all {[][]} [$scan_out getName] _]buffer]
   [$out_buffer findITerm A] connect $net
   [$out_buffer findITerm Y] connect $out_net
   puts [format "Chain %d: %s to %s, %d flops in %d strips, %.0f um between flops" $chain [$scan_in getName] \

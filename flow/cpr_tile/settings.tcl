@@ -23,3 +23,20 @@ set scan_strip_height 4.0
 
 # PLACEMENT
 set place_density 0.68
+
+# CLOCK TREE
+# The tree may take 250 ps from the clock pin to any flop at SS and 40 ps of skew; the builder is held to less,
+# because routing adds to both.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 25
+set clock_max_slew 40
+
+# REPAIR
+# Hold inside the tile is kept 8 ps clear, because flat timing with the top reads it a few ps worse.
+set setup_margin 5
+set hold_margin 8
+
+# ROUTING
+set route_adjustment 0.25
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
