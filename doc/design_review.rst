@@ -22,7 +22,7 @@ R2   serious  ``eq_valid`` low for one frame reached each tile at a     A valid 
 R3   serious  Two class changes 21 cycles apart: slots 0 to 9           One class announcement outstanding at a time, the wanted  top ``+test=classes``
               overwrote the pending change and half the row ran         class is stored rather than queued (see S3)
               another class for 21 frames.
-R4   serious  Statistics totals read at ``S + 16`` mixed two intervals  All tiles latch at one announced frame; the control adds  top ``+test=interval``
+R4   serious  Statistics totals read at ``S + 16`` mixed two intervals  All tiles latch at one announced frame; the control adds  top ``+test=snr_edges``
               after an exponent change from 16 to 10.                   the 80 chain words and reads the totals from cycle
                                                                         ``Bn + 100``
 R5   serious  The control left reset 16 cycles before the tiles and     The control counts until the tiles are out of reset and   top ``+test=reset_dsp``
@@ -63,12 +63,12 @@ R14  serious  With one empty cycle between frames, tile 15 filtered     Block su
               with the empty cycle's blocks, tile 0 compared with the   carry, held estimate and statistics advance only on
               empty cycle's estimate and the carry added its            accepted frames, and the window at a gap is defined
               increments: a quarter-turn slip at every gap.
-R15  serious  Frame counters loaded with ``p + 1`` at a common release  Every tile loads the same value (``T = 0``) at the common top ``+test=classes``; frame-counter
+R15  serious  Frame counters loaded with ``p + 1`` at a common release  Every tile loads the same value (``T = 0``) at the common top ``+test=class_switch``; counter
               disagreed by up to 15, so a class change took effect 15   release                                                   assertion
               frames apart along the row.
 R16  minor    The tile bench missed the second-order wrap taps of       The tile bench also runs slots 2 and 3                    tile ``+slot=2``, ``+slot=3``
               slots 2 and 3.
-R17  minor    Statistics totals arrived later than the plan said.       The specification gives the cycle of the last word        top ``+test=interval``
+R17  minor    Statistics totals arrived later than the plan said.       The specification gives the cycle of the last word        top ``+test=snr_edges``
                                                                         (``Bn + 99``)
 R18  minor    The tile's ``sym_data`` budget assumed 400 ps of input    Tile input delay of at least 445 ps plus the top wire     flat setup timing from ``eq_data``
               delay where the earliest tile flop makes it 445 ps.

@@ -409,15 +409,15 @@ fewer cells by the syntheses of those modules, which takes the block further bel
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-- The core is sized from the synthesized cell area of 3,324 um2 at 54% utilization and about 1:3. The width is
-  sqrt(6,156 / 3) = 45.3 um, or 839 sites of 0.054 um, and the height is 504 rows of 0.27 um, 136.08 um. The die adds
-  1.08 um on every side: 47.466 x 138.24 um.
-- The east and west edges carry 541 pins each and the clock, on every third M4 track (0.144 um): a band of 77.9 um
-  centred on the edge, with ``clk_dsp`` at mid-height on the west edge. A signal that crosses the tile has its pins at
-  the same height on both edges.
+- The core is sized from the synthesized cell area of 3,366 um2 at 54% utilization and about 1:3: 845 sites of
+  0.054 um by 508 rows of 0.27 um, 45.63 x 137.16 um. The die adds 1.08 um on every side: 47.79 x 139.32 um.
+- The east and west edges carry 541 pins each and the clock, on every third M4 track (0.144 um), in a band centred on
+  the edge, with ``clk_dsp`` at mid-height on the west edge. A signal that crosses the tile has its pins at the same
+  height on both edges.
 - ``sym_data`` takes every third M5 track on the north edge and ``phase_data`` the same on the south edge, between the
   M5 supply straps (0.12 um wide, 2.88 um pitch), which are the tile's supply pins.
-- Scan adds 3,351 flops in 8 chains of 418 or 419.
+- Scan swaps every flop for a scan flop, in 8 chains of about 420.
+- The tile tree reaches the flops in 114 to 135 ps at SS with 20 ps of skew, against 250 ps and 40 ps.
 
 Tile constraints
 ~~~~~~~~~~~~~~~~
@@ -425,25 +425,30 @@ Tile constraints
 Every port budget counts from the mean clock arrival at the tile's registers, and the setup uncertainty is taken once
 on each tile-to-tile path, so a tile's budget comes out of 941 - 28 = 913 ps and the port delay is the rest.
 
-============================================= ========== =============================
-port group                                    budget     delay in the SDC (max)
-============================================= ========== =============================
-inputs to registers (tracks, chains, scan)    150 ps     913 - 150 = 763 ps
-registered outputs                            150 ps     913 - 150 = 763 ps
-``dq_*_in``, ``vb_in`` (capture)              120 ps     913 - 120 = 793 ps
-``dq_*_out``, ``vb_out`` (launch)             120 ps     913 - 120 = 793 ps
-slot bus feedthrough                          60 ps      port to port
-window track feedthrough                      60 ps      port to port
-``sym_data``                                             445 + 30 ps of top wire = 475 ps
-``phase_data``                                           450 ps
-============================================= ========== =============================
+============================================= =========== ============ ===========
+port group                                    budget (SS) delay (max)  delay (min)
+============================================= =========== ============ ===========
+inputs to registers (tracks, chains, scan)    260 ps      653 ps       -37 ps
+registered outputs                            150 ps      763 ps       -32 ps
+``dq_*_in``, ``vb_in`` (capture)              215 ps      698 ps       -37 ps
+``dq_*_out``, ``vb_out`` (launch)             120 ps      793 ps       -32 ps
+slot bus feedthrough                          60 ps       port to port -77 ps
+window track feedthrough                      60 ps       port to port 45 ps
+``sym_data``                                              475 ps       -37 ps
+``phase_data``                                            450 ps       -62 ps
+============================================= =========== ============ ===========
 
-- A value on a slot bus crosses at most eight tiles in a cycle: 120 + 7 x 60 + 120 = 660 ps, which leaves the
-  unshared clock paths (5% of about 550 ps at each end) and the 30 ps spread between tile clock pins inside 913 ps.
-  A register-to-pin path at SS takes 62 ps of clock to QN, 30 ps for the inverter that the QN-only scan flop needs and
-  37 ps for the port buffer, which is why registered outputs get 150 ps.
 - Hold across a channel needs at least 85 ps at FF (review finding R9). A tile takes 40 ps of clock-to-pin at the
-  launching end and 45 ps of pin-to-register at the capturing end. The channels take no hold buffers.
+  launching end and 45 ps of pin-to-register at the capturing end, and the channels take no hold buffers. Cells are
+  about 2.1 times slower at SS late than at FF early, so 45 ps of input hold at FF, plus the flop's own clock offset,
+  costs about 140 ps of the input's setup budget at SS. A 150 ps input budget could not hold both, so inputs get
+  260 ps and the slot buses 215 ps.
+- A registered tile-to-tile path then takes 150 + 260 = 410 ps of the 913 ps.
+- A value on a slot bus crosses at most eight tiles in a cycle: 120 + 7 x 60 + 215 = 755 ps, which leaves the unshared
+  clock paths (5% of about 550 ps at each end) and the 30 ps spread between tile clock pins inside 913 ps. One input
+  and one output buffer across the tile's 47.8 um take about 52 ps, so 60 ps is the feedthrough budget.
+- A register-to-pin path at SS takes 62 ps of clock to QN, 30 ps for the inverter that the QN-only scan flop needs and
+  37 ps for the port buffer, which is why registered outputs get 150 ps.
 - ``phase_data`` must not change before the derotator's clock, which arrives 595 ps after the block's pin while a tile
   flop can be clocked from about 480 ps (review finding S2). The tile gives it at least 70 ps from its mean clock
   arrival to the pin.
