@@ -50,7 +50,12 @@
       "+slot=3 +seed=14",
       "+slot=14 +seed=25",
       "+slot=15 +seed=26",
-      "+slot=7 +seed=18"
+      "+slot=7 +seed=18",
+      "+slot=0 +seed=41 +solo",
+      "+slot=1 +seed=42 +solo",
+      "+slot=3 +seed=43 +solo",
+      "+slot=10 +seed=45 +solo",
+      "+slot=13 +seed=44 +solo +wrap"
     ]
   },
   "spec": "doc/plan.rst",

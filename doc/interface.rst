@@ -105,6 +105,9 @@ Buses
 - ``vb_out[0]`` is 0, ``vb_out[j+1]`` is ``vb_in[j]`` of the same cycle for ``j`` = 0 to 14, except ``vb_out[8]``,
   which is ``vb_in[7]`` of the cycle before.
 - ``st_out`` is word 0 of the tile's chain segment (*isabela-cpr specification*, Statistics chain).
+- A tile relies on two things that the row guarantees: every tile drives ``D = 0`` for a frame that is not accepted,
+  and the control keeps every slot of ``vb`` low for frames before the tiles leave reset. A tile alone given other
+  inputs there may differ from the model.
 
 Reset of a tile
 ~~~~~~~~~~~~~~~

@@ -4,9 +4,10 @@ module cpr_tile_tb;
 
   // CONSTANTS
   localparam int SYMBOLS = 128;
+  localparam int NEVER = 1 << 30;
+  localparam int TURN = 65536;
   localparam real TWO_PI = 6.283185307179586;
   localparam real SYMBOL_ENERGY = 10240.0;
-  localparam real WATCHDOG_NS = 3000.0;
 
   // PORTS OF THE MODEL
   logic          clk_dsp = 1'b0;
@@ -28,10 +29,22 @@ module cpr_tile_tb;
   logic [9:0]    scan_out;
   logic          model_defined;
 
+  // MODE
+  // With +solo the bench drives the tile itself and compares it with a tile model of its own, so that the
+  // inputs take values that the interface allows but the array never sends: nonzero bus slots that the
+  // tile must ignore, idle announcement words with content, and sums in the taps of frames that were not
+  // accepted. +wrap adds a whole turn of T without announcements. The array model is not clocked then.
+  bit solo = 1'b0;
+  bit wrap_run = 1'b0;
+
+  wire array_clk = clk_dsp & !solo;
+  wire array_pclk = pclk & !solo;
+  wire solo_clk = clk_dsp & solo;
+
   isabela_cpr_model model (
-    .clk_dsp       (clk_dsp),
+    .clk_dsp       (array_clk),
     .rst_dsp_n     (rst_dsp_n),
-    .pclk          (pclk),
+    .pclk          (array_pclk),
     .presetn       (presetn),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
@@ -51,7 +64,73 @@ module cpr_tile_tb;
     .model_defined (model_defined)
   );
 
-  // TILE INPUTS AND EXPECTED OUTPUTS, TAKEN FROM THE MODEL TILE IN THE CHOSEN SLOT
+  // TILE MODEL OF THE SOLO RUNS
+  logic [255:0] solo_sym_data = '0;
+  logic [91:0]  solo_eb_t0_in = '0;
+  logic [91:0]  solo_eb_t1_in = '0;
+  logic [91:0]  solo_wb_t0_in = '0;
+  logic [91:0]  solo_wb_t1_in = '0;
+  logic [29:0]  solo_dq_eb_in = '0;
+  logic [29:0]  solo_dq_wb_in = '0;
+  logic [15:0]  solo_vb_in = '0;
+  logic [50:0]  solo_bc_in = '0;
+  logic [31:0]  solo_st_in = '0;
+  logic [3:0]   solo_pos_in = '0;
+  logic         solo_rst_in_n = 1'b0;
+
+  logic [23:0]  solo_phase_data;
+  logic [91:0]  solo_eb_t0_out;
+  logic [91:0]  solo_eb_t1_out;
+  logic [91:0]  solo_wb_t0_out;
+  logic [91:0]  solo_wb_t1_out;
+  logic [29:0]  solo_dq_eb_out;
+  logic [29:0]  solo_dq_wb_out;
+  logic [15:0]  solo_vb_out;
+  logic [50:0]  solo_bc_out;
+  logic [31:0]  solo_st_out;
+  logic [3:0]   solo_pos_out;
+  logic         solo_rst_out_n;
+  logic         solo_scan_en_out;
+  logic [7:0]   solo_scan_out;
+  logic [15:0]  solo_frame;
+  logic         solo_defined;
+
+  cpr_tile_model solo_tile (
+    .clk_dsp           (solo_clk),
+    .sym_data          (solo_sym_data),
+    .phase_data        (solo_phase_data),
+    .eb_t0_in          (solo_eb_t0_in),
+    .eb_t1_in          (solo_eb_t1_in),
+    .eb_t0_out         (solo_eb_t0_out),
+    .eb_t1_out         (solo_eb_t1_out),
+    .wb_t0_in          (solo_wb_t0_in),
+    .wb_t1_in          (solo_wb_t1_in),
+    .wb_t0_out         (solo_wb_t0_out),
+    .wb_t1_out         (solo_wb_t1_out),
+    .dq_eb_in          (solo_dq_eb_in),
+    .dq_eb_out         (solo_dq_eb_out),
+    .dq_wb_in          (solo_dq_wb_in),
+    .dq_wb_out         (solo_dq_wb_out),
+    .vb_in             (solo_vb_in),
+    .vb_out            (solo_vb_out),
+    .bc_in             (solo_bc_in),
+    .bc_out            (solo_bc_out),
+    .st_in             (solo_st_in),
+    .st_out            (solo_st_out),
+    .pos_in            (solo_pos_in),
+    .pos_out           (solo_pos_out),
+    .rst_in_n          (solo_rst_in_n),
+    .rst_out_n         (solo_rst_out_n),
+    .scan_en_in        (1'b0),
+    .scan_en_out       (solo_scan_en_out),
+    .scan_in           (8'h0),
+    .scan_out          (solo_scan_out),
+    .model_frame_count (solo_frame),
+    .model_defined     (solo_defined)
+  );
+
+  // TILE INPUTS AND EXPECTED OUTPUTS
+  // Taken from the model tile in the chosen slot of the array, or from the solo tile model.
   int slot = 7;
 
   logic [255:0] sym_data;
@@ -148,25 +227,55 @@ module cpr_tile_tb;
     expected_scan_en_out = 1'b0;
     tile_defined = 1'b0;
     tile_frame = '0;
-    case (slot)
-      `TILE_SLOT(00)
-      `TILE_SLOT(01)
-      `TILE_SLOT(02)
-      `TILE_SLOT(03)
-      `TILE_SLOT(04)
-      `TILE_SLOT(05)
-      `TILE_SLOT(06)
-      `TILE_SLOT(07)
-      `TILE_SLOT(08)
-      `TILE_SLOT(09)
-      `TILE_SLOT(10)
-      `TILE_SLOT(11)
-      `TILE_SLOT(12)
-      `TILE_SLOT(13)
-      `TILE_SLOT(14)
-      `TILE_SLOT(15)
-      default: ;
-    endcase
+    if (solo) begin
+      sym_data = solo_sym_data;
+      eb_t0_in = solo_eb_t0_in;
+      eb_t1_in = solo_eb_t1_in;
+      wb_t0_in = solo_wb_t0_in;
+      wb_t1_in = solo_wb_t1_in;
+      dq_eb_in = solo_dq_eb_in;
+      dq_wb_in = solo_dq_wb_in;
+      vb_in = solo_vb_in;
+      bc_in = solo_bc_in;
+      st_in = solo_st_in;
+      pos_in = solo_pos_in;
+      rst_in_n = solo_rst_in_n;
+      expected_phase_data = solo_phase_data;
+      expected_eb_t0_out = solo_eb_t0_out;
+      expected_eb_t1_out = solo_eb_t1_out;
+      expected_wb_t0_out = solo_wb_t0_out;
+      expected_wb_t1_out = solo_wb_t1_out;
+      expected_dq_eb_out = solo_dq_eb_out;
+      expected_dq_wb_out = solo_dq_wb_out;
+      expected_vb_out = solo_vb_out;
+      expected_bc_out = solo_bc_out;
+      expected_st_out = solo_st_out;
+      expected_pos_out = solo_pos_out;
+      expected_rst_out_n = solo_rst_out_n;
+      expected_scan_en_out = solo_scan_en_out;
+      tile_defined = solo_defined;
+      tile_frame = solo_frame;
+    end else begin
+      case (slot)
+        `TILE_SLOT(00)
+        `TILE_SLOT(01)
+        `TILE_SLOT(02)
+        `TILE_SLOT(03)
+        `TILE_SLOT(04)
+        `TILE_SLOT(05)
+        `TILE_SLOT(06)
+        `TILE_SLOT(07)
+        `TILE_SLOT(08)
+        `TILE_SLOT(09)
+        `TILE_SLOT(10)
+        `TILE_SLOT(11)
+        `TILE_SLOT(12)
+        `TILE_SLOT(13)
+        `TILE_SLOT(14)
+        `TILE_SLOT(15)
+        default: ;
+      endcase
+    end
   end
 
 `undef TILE_SLOT
@@ -245,8 +354,11 @@ module cpr_tile_tb;
 
   always @(posedge clk_dsp) cycle <= cycle + 1;
 
+  // The wrap run lasts about 69,000 cycles, the others under 4,000.
   initial begin
-    #(WATCHDOG_NS);
+    real limit_ns;
+    limit_ns = $test$plusargs("wrap") ? 80000.0 : 6000.0;
+    #(limit_ns);
     $display("ERROR watchdog: run still going at %0.1f ns", $realtime);
     $display("BENCH FAIL");
     $finish;
@@ -305,20 +417,43 @@ module cpr_tile_tb;
     end
   end
 
-  // activity seen on the chosen tile, so that a run cannot pass on idle buses
+  // ACTIVITY
+  // Counted on the chosen tile, so that a run cannot pass on idle buses. A class row counts as near a latch
+  // when it reaches the tile, or applies, between a latch announcement and the frame of the latch.
   int class_rows_seen = 0;
   int latches_seen = 0;
   int statistics_words = 0;
+  int words_since_restart = 0;
   int valid_frames_seen = 0;
+  int rows_near_latch = 0;
+  int idle_words_with_content = 0;
+  int latch_close = -1;                // frame of the pending latch, -1 with none
+  int row_apply = -1;                  // frame of the last class row
 
   always @(negedge clk_dsp) begin
+    int frame;
     if (tile_defined === 1'b1) begin
-      if (bc_in[0] === 1'b1 && bc_in[1] === 1'b0)
+      frame = int'(tile_frame);
+      if (latch_close >= 0 && frame == latch_close)
+        latch_close = -1;
+      if (latch_close >= 0 && frame == row_apply)
+        rows_near_latch++;
+      if (bc_in[0] === 1'b1 && bc_in[1] === 1'b0) begin
         class_rows_seen++;
-      if (bc_in[0] === 1'b1 && bc_in[1] === 1'b1)
+        if (latch_close >= 0)
+          rows_near_latch++;
+        row_apply = int'(bc_in[17:2]);
+      end
+      if (bc_in[0] === 1'b1 && bc_in[1] === 1'b1) begin
         latches_seen++;
-      if (st_out != 32'h0)
+        latch_close = int'(bc_in[17:2]);
+      end
+      if (bc_in[0] === 1'b0 && bc_in[50:1] != '0)
+        idle_words_with_content++;
+      if (st_out != 32'h0) begin
         statistics_words++;
+        words_since_restart++;
+      end
       if (vb_in[15] === 1'b1)
         valid_frames_seen++;
     end
@@ -326,6 +461,7 @@ module cpr_tile_tb;
 
   // RANDOM NUMBERS
   longint unsigned signal_state = 0;
+  longint unsigned solo_state = 0;
   real gauss_spare = 0.0;
   bit  gauss_ready = 1'b0;
 
@@ -340,6 +476,15 @@ module cpr_tile_tb;
   function automatic longint unsigned signal_bits();
     signal_state += 64'h9E37_79B9_7F4A_7C15;
     return mix64(signal_state);
+  endfunction
+
+  function automatic longint unsigned solo_bits();
+    solo_state += 64'h9E37_79B9_7F4A_7C15;
+    return mix64(solo_state);
+  endfunction
+
+  function automatic int solo_below(input int limit);
+    return int'(solo_bits() % longint'(limit));
   endfunction
 
   function automatic real signal_uniform();
@@ -361,7 +506,7 @@ module cpr_tile_tb;
     return radius * $cos(angle);
   endfunction
 
-  // STIMULUS
+  // ARRAY STIMULUS
   bit  traffic_on = 1'b0;
   bit  gaps_17 = 1'b0;
   int  gap_count = 0;
@@ -430,8 +575,123 @@ module cpr_tile_tb;
     eq_valid = valid;
   endfunction
 
-  always @(negedge clk_dsp)
-    drive_cycle();
+  // SOLO STIMULUS
+  // Announcements follow the timing of the array: a word on bc_in in cycle T of a tile in slot p names frame
+  // T - p + 32. Class rows are at least 49 cycles apart and latches at least 100, as the control sends them.
+  int  solo_age = -1;                  // T without the wrap, -1 while the tile is in reset
+  bit  announcing = 1'b0;
+  int  next_row_at = NEVER;
+  int  next_latch_at = NEVER;
+  int  last_row_at = -NEVER;
+  int  last_latch_frame = -NEVER;
+  int  turns_seen = 0;
+
+  function automatic logic [9:0] block_sum(input int bound);
+    return 10'(solo_below(2 * bound + 1) - bound);
+  endfunction
+
+  // four block sums of one payload, all within the range that eight unit vectors can reach
+  function automatic logic [39:0] four_sums();
+    int bound;
+    case (solo_below(4))
+      0: bound = 504;
+      1: bound = 64;
+      2: bound = 8;
+      default: bound = 0;
+    endcase
+    return {block_sum(bound), block_sum(bound), block_sum(bound), block_sum(bound)};
+  endfunction
+
+  function automatic logic [91:0] tap_payload();
+    return {12'(solo_bits()), four_sums(), four_sums()};
+  endfunction
+
+  // Every fourth row keeps only a small centre weight, so that the block CORDIC sees window sums of a few
+  // units in every octant.
+  function automatic logic [32:0] random_row();
+    logic [32:0] row;
+    row = 33'(solo_bits());
+    if (solo_below(4) == 0) begin
+      row[2:0] = 3'd0;
+      row[8:3] = 6'(1 + solo_below(2));
+    end
+    return row;
+  endfunction
+
+  bit accept_of [64];
+
+  function automatic bit accepted_frame(input int frame);
+    return frame >= 8 && accept_of[frame & 63];
+  endfunction
+
+  function automatic void solo_cycle();
+    logic [50:0] word;
+    logic [15:0] named;
+    longint unsigned bits;
+
+    if (solo_tile.running) begin
+      if (solo_age >= 0 && solo_frame == 16'hFFFF)
+        turns_seen++;
+      solo_age = solo_age < 0 ? 0 : solo_age + 1;
+    end else begin
+      solo_age = -1;
+    end
+
+    // announcements
+    word = '0;
+    named = 16'(solo_age - slot + 32);
+    if (solo_age >= 0 && announcing) begin
+      if (solo_age >= next_latch_at) begin
+        word = {33'd0, named, 2'b11};
+        last_latch_frame = solo_age - slot + 32;
+        next_latch_at = solo_age + 100 + solo_below(300);
+        // now and then the next class row follows the latch a cycle later
+        if (solo_below(3) == 0 && solo_age + 1 >= last_row_at + 49)
+          next_row_at = solo_age + 1;
+      end else if (solo_age >= next_row_at) begin
+        word = {random_row(), named, 2'b01};
+        last_row_at = solo_age;
+        next_row_at = solo_age + 49 + solo_below(150);
+      end
+    end
+    if (word[0] == 1'b0 && solo_below(2) == 0)
+      word = {33'(solo_bits()), 16'(named + 16'(solo_below(8))), 1'(solo_bits()), 1'b0};
+    solo_bc_in = word;
+
+    // data, taps and chain
+    for (int w = 0; w < 4; w++)
+      solo_sym_data[64 * w +: 64] = solo_bits();
+    solo_eb_t0_in = tap_payload();
+    solo_wb_t0_in = tap_payload();
+    solo_eb_t1_in = {28'(solo_bits()), solo_bits()};
+    solo_wb_t1_in = {28'(solo_bits()), solo_bits()};
+    solo_st_in = 32'(solo_bits());
+
+    // Acceptance of the frame on sym_data, which vb_in[15] carries one cycle later in slots 0 to 7 and two
+    // cycles later in the others. Frames that entered during the reset are never accepted.
+    bits = solo_bits();
+    accept_of[solo_age & 63] = solo_age >= 8 && bits[2:0] != 3'd0;
+    solo_vb_in = {accepted_frame(solo_age - (slot <= 7 ? 1 : 2)), bits[18:4]};
+
+    // The other tiles of the array send a zero increment for a frame that is not accepted. Slots past the
+    // end of the row take any value.
+    bits = solo_bits();
+    solo_dq_eb_in = bits[29:0];
+    solo_dq_wb_in = bits[59:30];
+    for (int j = 0; j < 15; j++) begin
+      if (j < slot && !accepted_frame(solo_age - (j <= 7 ? 16 : 17)))
+        solo_dq_eb_in[2 * j +: 2] = 2'd0;
+      if (j < 15 - slot && !accepted_frame(solo_age - (j <= 7 ? 16 : 17)))
+        solo_dq_wb_in[2 * j +: 2] = 2'd0;
+    end
+  endfunction
+
+  always @(negedge clk_dsp) begin
+    if (solo)
+      solo_cycle();
+    else
+      drive_cycle();
+  end
 
   // APB WRITES TO THE MODEL
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -476,6 +736,19 @@ module cpr_tile_tb;
     end
   endtask
 
+  task automatic wait_age(input int age);
+    int waited;
+    waited = 0;
+    while (solo_age < age) begin
+      @(negedge clk_dsp);
+      waited++;
+      if (waited > 2 * TURN) begin
+        report_error($sformatf("T %0d never came", age));
+        return;
+      end
+    end
+  endtask
+
   task automatic pulse_dsp_reset(input int length);
     @(negedge clk_dsp);
     #0.2;
@@ -484,21 +757,23 @@ module cpr_tile_tb;
     rst_dsp_n = 1'b1;
   endtask
 
-  // MAIN
-  int seed;
+  task automatic restart_in_traffic();
+    pulse_dsp_reset(5);
+    wait_cycles(60);
+    while (tile_defined !== 1'b1)
+      @(negedge clk_dsp);
+    words_since_restart = 0;
+  endtask
 
-  initial begin
-    if (!$value$plusargs("slot=%d", slot))
-      slot = 7;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    signal_state = mix64(64'(seed) * 64'd104729 + 64'(slot));
-    for (int k = 0; k < 16; k++)
-      mismatch_count[k] = 0;
-    $display("tile in slot %0d, seed %0d, clk_dsp period %0.4f ns", slot, seed, period_ns);
-    if (slot < 0 || slot > 15)
-      report_error("slot out of range");
+  // The control launches the row of a new class 35 or 36 cycles after the pclk edge that starts the write.
+  // Started in frame B - 66, the row goes out between cycles B - 31 and B - 19, after the latch of frame B
+  // (launched in cycle B - 32), so that it reaches every slot while that latch is pending.
+  task automatic class_near_latch(input int boundary, input int manual);
+    wait_frame(boundary - 66);
+    apb_write(12'h000, ctrl_word(1, 0, manual, 10));
+  endtask
 
+  task automatic array_sequence();
     // configuration written in reset, then a restart so that the first interval is 2^10 frames
     repeat (3) @(posedge pclk);
     #2.0;
@@ -509,7 +784,7 @@ module cpr_tile_tb;
     wait_cycles(90);
     pulse_dsp_reset(40);
 
-    // traffic with empty cycles, a class switch and the statistics latch of frame 1024
+    // traffic with empty cycles and class switches
     traffic_on = 1'b1;
     gaps_17 = 1'b1;
     wait_frame(300);
@@ -525,19 +800,89 @@ module cpr_tile_tb;
     idle_left = 60;
     wait_frame(700);
     apb_write(12'h000, ctrl_word(1, 0, 7, 10));
+
+    // the statistics latch of frame 1024 with a class switch while it is pending
+    class_near_latch(1024, 3);
     wait_frame(1140);
 
-    // restart of the tiles in traffic
-    pulse_dsp_reset(5);
-    wait_cycles(60);
-    while (tile_defined !== 1'b1)
-      @(negedge clk_dsp);
-    wait_cycles(60);
+    // restart of the tiles in traffic, then a second interval of 2^10 frames
+    restart_in_traffic();
+    wait_frame(300);
+    apb_write(12'h000, ctrl_word(1, 0, 4, 10));
+    class_near_latch(1024, 0);
+    wait_frame(1130);
+  endtask
 
-    $display("compared %0d cycles, %0d with the tile defined; %0d valid frames, %0d class rows, %0d latches, %0d statistics words",
-             compared_cycles, defined_cycles, valid_frames_seen, class_rows_seen, latches_seen, statistics_words);
-    if (defined_cycles < 1000 || class_rows_seen < 4 || latches_seen < 1 || statistics_words < 2 || valid_frames_seen < 500)
-      report_error("the run did not reach the tile with traffic, class rows and a statistics latch");
+  // The first period has two latches with a class row between and rows in random places; the restart
+  // leaves a non-default row active, which the tile must clear.
+  task automatic solo_sequence();
+    solo_pos_in = 4'(slot);
+    solo_rst_in_n = 1'b0;
+    wait_cycles(24);
+    solo_rst_in_n = 1'b1;
+    wait_age(100);
+    next_row_at = 100;
+    next_latch_at = 160;
+    announcing = 1'b1;
+    wait_age(2400);
+    announcing = 1'b0;
+
+    wait_cycles(10);
+    solo_rst_in_n = 1'b0;
+    wait_cycles(6);
+    solo_rst_in_n = 1'b1;
+    words_since_restart = 0;
+    wait_age(120);
+    next_row_at = 120;
+    next_latch_at = 200;
+    announcing = 1'b1;
+    wait_age(wrap_run ? 700 : 1200);
+    announcing = 1'b0;
+
+    // A latch fires only for an announcement. Without one for a whole turn of T, the statistics must stay
+    // open through the frame of the last latch and the chain must keep shifting.
+    if (wrap_run) begin
+      wait_age(last_latch_frame + 3 + TURN + 40);
+      if (turns_seen < 1)
+        report_error("T did not wrap in the wrap run");
+    end
+    wait_cycles(60);
+  endtask
+
+  // MAIN
+  int seed;
+
+  initial begin
+    solo = $test$plusargs("solo");
+    wrap_run = $test$plusargs("wrap");
+    if (!$value$plusargs("slot=%d", slot))
+      slot = 7;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    signal_state = mix64(64'(seed) * 64'd104729 + 64'(slot));
+    solo_state = mix64(signal_state ^ 64'h3C3C_A5A5_3C3C_A5A5);
+    for (int k = 0; k < 16; k++)
+      mismatch_count[k] = 0;
+    $display("tile in slot %0d, seed %0d, %s, clk_dsp period %0.4f ns", slot, seed,
+             solo ? (wrap_run ? "driven by the bench, with a turn of T" : "driven by the bench") : "inside the array model",
+             period_ns);
+    if (slot < 0 || slot > 15)
+      report_error("slot out of range");
+
+    if (solo)
+      solo_sequence();
+    else
+      array_sequence();
+
+    $display("compared %0d cycles, %0d with the tile defined; %0d valid frames, %0d class rows, %0d latches, %0d class rows near a latch",
+             compared_cycles, defined_cycles, valid_frames_seen, class_rows_seen, latches_seen, rows_near_latch);
+    $display("%0d statistics words, %0d since the last restart; %0d idle announcement words with content, %0d turns of T",
+             statistics_words, words_since_restart, idle_words_with_content, turns_seen);
+    if (defined_cycles < 1000 || class_rows_seen < 6 || latches_seen < 2 || rows_near_latch < 2 || words_since_restart < 2
+        || valid_frames_seen < 1000)
+      report_error("the run did not reach the tile with traffic, class rows, latches and statistics words after the restart");
+    if (solo && idle_words_with_content < 500)
+      report_error("too few idle announcement words with content");
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -507,6 +507,25 @@ module isabela_cpr_tb;
       report_mismatch($sformatf("apb_pready at %0.1f ns: expected %b got %b", $realtime, model_pready, dut_pready));
   end
 
+  // CLASS ROWS NEAR A LATCH
+  // A class row launched by the control between a latch and 17 cycles before the frame of that latch reaches
+  // every tile while the latch is pending there.
+  int latch_named = -1;
+  int rows_near_latch = 0;
+
+  always @(negedge clk_dsp) begin
+    logic [50:0] word;
+    word = model.u_control.tile_bc;
+    if (frame_known === 1'b1) begin
+      if (latch_named >= 0 && int'(frame_now) >= latch_named - 16)
+        latch_named = -1;
+      if (word[0] === 1'b1 && word[1] === 1'b1)
+        latch_named = int'(word[17:2]);
+      else if (word[0] === 1'b1 && latch_named >= 0)
+        rows_near_latch++;
+    end
+  end
+
   // CHECKS OF THE OUTPUT STREAMS
   // Index 0 judges the DUT and index 1 the model against the same expectations.
   string stream_name [2] = '{"dut", "model"};
@@ -637,6 +656,7 @@ module isabela_cpr_tb;
   // 32 cycles of chain reset, 16 cycles to T = 0, one cycle to the first announcement, 32 cycles to
   // the frame it names and the latency of 20, 103 cycles in all. Three are left for edge counting.
   function automatic void note_dsp_reset();
+    latch_named = -1;
     for (int n = 0; n < 2; n++) begin
       stream_live[n] = 1'b0;
       free_until[n] = cycle + 2;
@@ -880,24 +900,42 @@ module isabela_cpr_tb;
     release_dsp_reset();
   endtask
 
-  // compare the statistics registers with the sums of the frames that were accepted
-  task automatic check_interval(input int n, input string what);
+  // Compare the statistics registers with the sums of the frames that were accepted, over the intervals of
+  // 2^10 frames from first on. TSI depends on the estimates, so INC is compared with the model alone.
+  task automatic check_interval(input int first, input int count, input string what);
     logic [31:0] low;
     logic [31:0] high;
     logic error;
+    longint nv;
     longint s2;
     longint s4;
-    expect_read(NVALID, 32'(bucket_nv[n]), $sformatf("%s NVALID", what));
+    longint si;
+    longint want_s2;
+    longint want_s4;
+    while ($realtime - model_status_changed < 100.0)
+      @(posedge pclk);
+    nv = 0;
+    want_s2 = 0;
+    want_s4 = 0;
+    for (int n = first; n < first + count; n++) begin
+      nv += bucket_nv[n];
+      want_s2 += bucket_s2[n];
+      want_s4 += bucket_s4[n];
+    end
+    expect_read(NVALID, 32'(nv), $sformatf("%s NVALID", what));
     apb_read(M2_LOW, low, error);
     apb_read(M2_HIGH, high, error);
     s2 = longint'({high[3:0], low});
     apb_read(M4_LOW, low, error);
     apb_read(M4_HIGH, high, error);
     s4 = longint'({high[11:0], low});
-    if (s2 != bucket_s2[n] || s4 != bucket_s4[n])
+    apb_read(INC_LOW, low, error);
+    apb_read(INC_HIGH, high, error);
+    si = longint'({high[11:0], low});
+    if (s2 != want_s2 || s4 != want_s4)
       report_error($sformatf("%s: TS2 %0d TS4 %0d, expected %0d and %0d from the accepted frames",
-                             what, s2, s4, bucket_s2[n], bucket_s4[n]));
-    $display("interval %0d: NV %0d TS2 %0d TS4 %0d", n, bucket_nv[n], s2, s4);
+                             what, s2, s4, want_s2, want_s4));
+    $display("interval from frame %0d: NV %0d TS2 %0d TS4 %0d TSI %0d", 1024 * first, nv, s2, s4, si);
   endtask
 
   // TESTS
@@ -1106,15 +1144,15 @@ module isabela_cpr_tb;
 
     wait_frame(1600);
     poll_intcnt(1, 10);
-    check_interval(0, "first interval, with empty cycles");
+    check_interval(0, 1, "first interval, with empty cycles");
     wait_frame(2600);
     poll_intcnt(2, 10);
     read_class(active, class_full);
-    check_interval(1, "interval without empty cycles");
+    check_interval(1, 1, "interval without empty cycles");
     wait_frame(3620);
     poll_intcnt(3, 10);
     read_class(active, class_gaps);
-    check_interval(2, "same signal with empty cycles");
+    check_interval(2, 1, "same signal with empty cycles");
     $display("automatic class %0d without and %0d with empty cycles", class_full, class_gaps);
     if (class_full != class_gaps)
       report_error($sformatf("automatic class %0d with empty cycles, %0d without", class_gaps, class_full));
@@ -1169,27 +1207,39 @@ module isabela_cpr_tb;
     expect_read(row_w_address(2), row_word(60, 40, 20, 0, 0), "ROW_W2 after ROW_L alone");
     wait_frame(900);
     apb_write(CTRL, ctrl_word(1, 0, 6, 11));
-    wait_frame(1000);
-    poll_status(32'h7, 32'h6, 10, "class 6");
+
+    // The control launches a class row 35 or 36 cycles after the pclk edge that starts the write. Started
+    // in frame 958, the row goes out between cycles 993 and 1005, after the latch of frame 1024, and reaches
+    // every tile while that latch is pending.
+    wait_frame(958);
+    apb_write(CTRL, ctrl_word(1, 0, 1, 11));
+    wait_frame(1060);
+    poll_status(32'h7, 32'h1, 10, "class 1, switched while a latch was pending");
 
     // enable low, then high again
-    apb_write(CTRL, ctrl_word(0, 0, 6, 11));
+    apb_write(CTRL, ctrl_word(0, 0, 1, 11));
     note_enable_off();
     wait_frame(1150);
-    apb_write(CTRL, ctrl_word(1, 0, 6, 11));
+    apb_write(CTRL, ctrl_word(1, 0, 1, 11));
     note_enable_on();
     wait_frame(1300);
-    apb_write(CTRL, ctrl_word(1, 1, 6, 11));
+    apb_write(CTRL, ctrl_word(1, 1, 1, 11));
 
     // the first interval ends as scheduled, the second one is 2^11 frames long
     wait_frame(1620);
     poll_intcnt(1, 10);
+    check_interval(0, 1, "first interval, with a class switch at its latch");
+    if (rows_near_latch < 1)
+      report_error("no class row was launched while a latch was pending");
     wait_frame(2700);
     expect_read(INTCNT, 32'd1, "INTCNT before the end of the longer interval");
   endtask
 
   task automatic test_crossings();
-    start_up(ctrl_word(1, 1, 0, 10));
+    int active;
+    int auto_class;
+
+    start_up(ctrl_word(1, 1, 0, 12));
     snr_db = 26.0;
     slope = 1.0e-3;
     wiener = 2.0e-5;
@@ -1204,6 +1254,14 @@ module isabela_cpr_tb;
       if (crossings[b] == 0)
         report_error($sformatf("no unwrap crossing at the tile boundary before block %0d", b));
     end
+
+    // the automatic class of an interval of 2^12 frames
+    wait_frame(4620);
+    poll_intcnt(1, 10);
+    wait_cycles(150);
+    read_class(active, auto_class);
+    $display("class after an interval of 2^12 frames: active %0d automatic %0d", active, auto_class);
+    check_interval(0, 4, "interval of 2^12 frames");
   endtask
 
   task automatic test_apb_map();
@@ -1327,19 +1385,19 @@ module isabela_cpr_tb;
 
     wait_frame(1560);
     poll_intcnt(1, 10);
-    check_interval(0, "clean signal");
+    check_interval(0, 1, "clean signal");
     poll_status(32'h77, 32'h77, 10, "class 7 for a clean signal");
     wait_frame(2580);
     poll_intcnt(2, 10);
-    check_interval(1, "zero input");
+    check_interval(1, 1, "zero input");
     poll_status(32'h77, 32'h00, 10, "class 0 for zero input");
     wait_frame(3600);
     poll_intcnt(3, 10);
-    check_interval(2, "clean signal again");
+    check_interval(2, 1, "clean signal again");
     poll_status(32'h77, 32'h77, 10, "class 7 for a clean signal");
     wait_frame(4620);
     poll_intcnt(4, 10);
-    check_interval(3, "noise only");
+    check_interval(3, 1, "noise only");
     poll_status(32'h77, 32'h00, 10, "class 0 for noise only");
   endtask
 
