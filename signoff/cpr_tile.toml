@@ -29,74 +29,74 @@ reason = "each tile drives slot 0 of the valid bus low; only the control launche
 name = "*"
 modes = ["func"]
 input_ns = [-0.037, 0.475]
-output_ns = [0.045, 0.09]
+output_ns = [0.045, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "eb_t0_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "eb_t1_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "wb_t0_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "wb_t1_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "bc_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "st_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "pos_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "rst_in_n"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "scan_en_in"
 modes = ["func"]
-input_ns = [-0.037, 0.763]
+input_ns = [-0.037, 0.653]
 
 [[timing.port]]
 name = "dq_eb_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.793]
+input_ns = [-0.037, 0.698]
 
 [[timing.port]]
 name = "dq_wb_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.793]
+input_ns = [-0.037, 0.698]
 
 [[timing.port]]
 name = "vb_in*"
 modes = ["func"]
-input_ns = [-0.037, 0.793]
+input_ns = [-0.037, 0.698]
 
 [[timing.port]]
 name = "eb_t1_out*"
@@ -171,3 +171,12 @@ load_ff = 4
 name = "phase_data*"
 modes = ["shift"]
 load_ff = 10
+
+[[coverage.exclude]]
+module = "cpr_unit_vector"
+text = ["6'd2 : quarter_wave", "6'd4 : quarter_wave", "6'd7 : quarter_wave", "6'd9 : quarter_wave",
+  "6'd12: quarter_wave", "6'd17: quarter_wave", "6'd22: quarter_wave", "6'd27: quarter_wave", "6'd32: quarter_wave",
+  "6'd35: quarter_wave", "6'd37: quarter_wave", "6'd40: quarter_wave", "6'd42: quarter_wave", "6'd45: quarter_wave",
+  "6'd47: quarter_wave", "6'd50: quarter_wave", "6'd56: quarter_wave", "6'd58: quarter_wave", "6'd61: quarter_wave",
+  "6'd63: quarter_wave"]
+reason = "the seven-step sample CORDIC gives only 44 of the 64 table indices for any of the 65,536 samples (enumerated from the specification's algorithm), so these 20 entries of the quarter-wave table are never addressed"

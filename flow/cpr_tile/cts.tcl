@@ -20,8 +20,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 source flow/cpr_tile/feedthroughs.tcl
 
-# Hold comes first where the two conflict: registers that capture inputs need 45 ps at FF, which several
-# setup budgets at SS can't also hold. SLVT cells pad them, because they slow down least from FF to SS.
+# Hold comes first where the two conflict: registers that capture inputs need 45 ps at FF, which takes most of
+# their setup budgets at SS. SLVT cells pad them, because they slow down least from FF to SS.
 set slow_buffers [get_lib_cells {*/BUF*_L */HB*_L}]
 set_dont_use $slow_buffers
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -39,13 +39,15 @@ report_worst_slack -min
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 
-# HOLD ON EXTRACTED WIRES
+# TIMING ON EXTRACTED WIRES
 # The global routes foretell hold at FF to within 10 to 20 ps only, so the last hold misses are repaired on the
-# extracted layout and their nets routed again.
+# extracted layout and their nets routed again. Setup is repaired there first: earlier stages padded hold on
+# estimated wires, and on port inputs that padding now and then costs the few ps that their budgets lack.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/route.spef
 read_spef $reports/route.spef
 global_route -start_incremental
+repair_timing -setup -setup_margin 0
 set_dont_use $slow_buffers
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 unset_dont_use $slow_buffers
