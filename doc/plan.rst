@@ -409,15 +409,17 @@ fewer cells by the syntheses of those modules, which takes the block further bel
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-- The core is sized from the synthesized cell area of 3,366 um2 at 54% utilization and about 1:3: 845 sites of
-  0.054 um by 508 rows of 0.27 um, 45.63 x 137.16 um. The die adds 1.08 um on every side: 47.79 x 139.32 um.
+- The core is sized from the synthesized cell area of 3,350 um2 at 54% utilization and about 1:3: 843 sites of
+  0.054 um by 506 rows of 0.27 um, 45.522 x 136.62 um. The die adds 1.08 um on every side: 47.682 x 138.78 um.
+  After scan, the tree and repair, the routed tile holds 3,937 um2 of cells, 63.9% of the core.
 - The east and west edges carry 541 pins each and the clock, on every third M4 track (0.144 um), in a band centred on
   the edge, with ``clk_dsp`` at mid-height on the west edge. A signal that crosses the tile has its pins at the same
   height on both edges.
 - ``sym_data`` takes every third M5 track on the north edge and ``phase_data`` the same on the south edge, between the
   M5 supply straps (0.12 um wide, 2.88 um pitch), which are the tile's supply pins.
 - Scan swaps every flop for a scan flop, in 8 chains of about 420.
-- The tile tree reaches the flops in 114 to 135 ps at SS with 20 ps of skew, against 250 ps and 40 ps.
+- The tile tree reaches the flops in 114 to 146 ps at SS (mean 128 ps) with 10 ps of skew, against 250 ps and
+  40 ps.
 
 Tile constraints
 ~~~~~~~~~~~~~~~~
@@ -448,7 +450,9 @@ window track feedthrough                      60 ps       port to port 45 ps
   clock paths (5% of about 550 ps at each end) and the 30 ps spread between tile clock pins inside 913 ps. One input
   and one output buffer across the tile's 47.8 um take about 52 ps, so 60 ps is the feedthrough budget.
 - A register-to-pin path at SS takes 62 ps of clock to QN, 30 ps for the inverter that the QN-only scan flop needs and
-  37 ps for the port buffer, which is why registered outputs get 150 ps.
+  37 ps for the port buffer, which is why registered outputs get 150 ps. The nine registers that launch the slot
+  buses sit beside their pins and drive them through a fixed inverter and delay cell, which holds both their 120 ps
+  and their 40 ps of hold.
 - ``phase_data`` must not change before the derotator's clock, which arrives 595 ps after the block's pin while a tile
   flop can be clocked from about 480 ps (review finding S2). The tile gives it at least 70 ps from its mean clock
   arrival to the pin.
