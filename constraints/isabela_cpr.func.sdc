@@ -16,6 +16,25 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # Scan enable is low in functional operation; the shift constraints time the chains.
 set_case_analysis 0 [get_ports scan_en]
 
+# TIED SLOTS
+# Slots of the slot buses that reach past an end of the row carry the top's ties, or a tile's low slot 0, through
+# the tiles as buffered wire, up to the register at slot 8. The tiles' views give those pins no function, so the
+# constants are set where they enter each tile. An increment slot j is bits 2j and 2j + 1.
+proc tied_slot {slot distance} { expr {$slot >= $distance && ($slot < 8 || $slot - $distance >= 8)} }
+for {set tile 0} {$tile < 16} {incr tile} {
+  set name [format u_tile_%02d $tile]
+  for {set slot 0} {$slot < 15} {incr slot} {
+    foreach {bus distance} [list dq_eb_in $tile dq_wb_in [expr {15 - $tile}]] {
+      if {$distance > 0 && [tied_slot $slot $distance]} {
+        set_case_analysis 0 [get_pins [list "$name/$bus\[[expr {2 * $slot}]\]" "$name/$bus\[[expr {2 * $slot + 1}]\]"]]
+      }
+    }
+  }
+  for {set slot 0} {$slot < [expr {min($tile, 8)}]} {incr slot} {
+    set_case_analysis 0 [get_pins "$name/vb_in\[$slot\]"]
+  }
+}
+
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -26,12 +45,26 @@ set_input_delay {*}$dsp_outside -max 330 [get_ports {eq_valid eq_data*}]
 set_input_delay {*}$dsp_outside -min 0 [get_ports {eq_valid eq_data*}]
 set_output_delay {*}$dsp_outside -max 375 [get_ports {dr_valid dr_phase*}]
 
-# The derotator is clocked 595 ps after our clk_dsp pin, and new data must not reach it before that edge plus the hold
-# uncertainty. Counted from our mean register arrival M, that is an output -min of M - 595, which is 0 or less
-# because the insertion delay is at most 595 ps.
-set derotator_clock 595
-set_output_delay {*}$dsp_outside -min [expr {[mean_clock_arrival clk_dsp] - $derotator_clock}] \
-  [get_ports {dr_valid dr_phase*}]
+# DR_*: HOLD AT THE DEROTATOR
+# The derotator's registers are clocked 595 ps after our clk_dsp pin at SS, and new phases must not reach them
+# before that edge plus the hold uncertainty. Its tree is built like ours, so at the faster corners it is taken to
+# shrink as ours does, to about 0.78 of its SS latency at TT and 0.65 at FF. Counted from our mean register
+# arrival M, the minimum output delay is M less the derotator's latency, 0 or less at every corner. A session with
+# several corners can give only one value: it takes the least strict, that of the fast corner, where this hold
+# binds, and the slow corner is checked in a session of its own.
+set derotator_latency {slow 595 typical 462 fast 388}
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set dr_hold [list [expr {[mean_clock_arrival clk_dsp] - [dict get $derotator_latency $::env(SIGNOFF_ROLE)]}]]
+} else {
+  set dr_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
+  set dr_hold {}
+  foreach corner $dr_corners {
+    set role [dict get {SS slow TT typical FF fast} $corner]
+    set arrival [expr {[llength $dr_corners] > 1 ? [mean_clock_arrival clk_dsp $corner] : [mean_clock_arrival clk_dsp]}]
+    lappend dr_hold [expr {$arrival - [dict get $derotator_latency $role]}]
+  }
+}
+set_output_delay {*}$dsp_outside -min [tcl::mathfunc::max {*}$dr_hold] [get_ports {dr_valid dr_phase*}]
 
 # CLK_DSP: SCAN CHAINS 0 TO 8
 # The scan ports carry nothing in this mode. They keep the budgets of the other ports of their clock, so that no path

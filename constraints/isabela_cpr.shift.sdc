@@ -15,6 +15,25 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # Scan enable is held high while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 
+# TIED SLOTS
+# Slots of the slot buses that reach past an end of the row carry the top's ties, or a tile's low slot 0, through
+# the tiles as buffered wire, up to the register at slot 8. The tiles' views give those pins no function, so the
+# constants are set where they enter each tile. An increment slot j is bits 2j and 2j + 1.
+proc tied_slot {slot distance} { expr {$slot >= $distance && ($slot < 8 || $slot - $distance >= 8)} }
+for {set tile 0} {$tile < 16} {incr tile} {
+  set name [format u_tile_%02d $tile]
+  for {set slot 0} {$slot < 15} {incr slot} {
+    foreach {bus distance} [list dq_eb_in $tile dq_wb_in [expr {15 - $tile}]] {
+      if {$distance > 0 && [tied_slot $slot $distance]} {
+        set_case_analysis 0 [get_pins [list "$name/$bus\[[expr {2 * $slot}]\]" "$name/$bus\[[expr {2 * $slot + 1}]\]"]]
+      }
+    }
+  }
+  for {set slot 0} {$slot < [expr {min($tile, 8)}]} {incr slot} {
+    set_case_analysis 0 [get_pins "$name/vb_in\[$slot\]"]
+  }
+}
+
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -81,9 +81,10 @@ foreach tile $tiles {
 }
 
 # ROWS
-# Rows are kept in the control, in each channel beside the tiles and in the tie rows. The strips above and below
-# the tiles and the channel east of slot 15 get none. Channel rows stop short of the tiles, whose obstructions
-# their rails would otherwise touch.
+# Rows are kept in the control, in each channel beside the tiles, in the tie rows, and in a band above and one below
+# each tile for the port buffers of its symbols and phases and the phases' hold cells. The channel east of slot 15
+# gets none. Channel rows stop short of the tiles, and the bands one row above and below them, since their rails
+# would otherwise touch the tiles' obstructions.
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list [lindex [$row getOrigin] 1] [$row getOrient]]
@@ -96,6 +97,12 @@ for {set slot 0} {$slot < 16} {incr slot} {
   lappend segments [list [format channel_%02d $slot] $west [expr {$west + $channel - 2 * $gap}] 0]
 }
 lappend segments [list ties $tie_x $tie_east 1]
+for {set slot 0} {$slot < 16} {incr slot} {
+  set west [expr {$first_x + $slot * $pitch}]
+  foreach band {south north} {
+    lappend segments [list [format ${band}_%02d $slot] $west [expr {$west + $tile_width}] 1]
+  }
+}
 set count 0
 foreach row $rows {
   lassign $row y orient
@@ -103,6 +110,8 @@ foreach row $rows {
   foreach segment $segments {
     lassign $segment name west east full
     if {!$full && ($y < $tile_y || $y + $row_height > $tile_y + $tile_height)} continue
+    if {[string match south_* $name] && $y + 2 * $row_height > $tile_y} continue
+    if {[string match north_* $name] && $y < $tile_y + $tile_height + $row_height} continue
     odb::dbRow_create $block ROW_${name}_$count $site $west $y $orient HORIZONTAL \
       [expr {($east - $west) / $site_width}] $site_width
   }
@@ -141,6 +150,26 @@ for {set slot 0} {$slot < 16} {incr slot} {
   set tap_west [expr {$west + $column}]
   foreach {left right} [list $west $tap_west [expr {$tap_west + [$tap getWidth]}] [expr {$west + $channel}]] {
     create_blockage -region [list [um $left] [um $tile_y] [um $right] [um [expr {$tile_y + $tile_height}]]]
+  }
+}
+
+# The bands above and below the tiles are kept free of the control's cells, between their columns of taps.
+# Placement lifts those above the tiles for the symbols' port buffers, the clock stage those below for the phases'.
+set core_top [expr {$die_height - $margin_y}]
+for {set slot 0} {$slot < 16} {incr slot} {
+  set west [expr {$first_x + $slot * $pitch}]
+  foreach band {south north} bottom [list $margin_y [expr {$tile_y + $tile_height}]] \
+    top [list $tile_y $core_top] {
+    set columns [lsort -integer -unique [lmap inst [$block getInsts] {
+      expr {[string match [format TAP_ROW_${band}_%02d_* $slot] [$inst getName]] ? [lindex [$inst getLocation] 0] : [continue]}
+    }]]
+    set left $west
+    foreach column [concat $columns [expr {$west + $tile_width}]] {
+      if {$column > $left} {
+        create_blockage -region [list [um $left] [um $bottom] [um $column] [um $top]]
+      }
+      set left [expr {$column + [$tap getWidth]}]
+    }
   }
 }
 

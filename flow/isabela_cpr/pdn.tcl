@@ -62,6 +62,18 @@ foreach inst $tiles {
       $west $low [expr {$west + $channel}] $high]
   }
 }
+# Grid vias keep clear of the tiles' edges too: beside an edge, their pads on M4 and M5 break the spacing to the
+# tiles' obstructions.
+set clearance [expr {round($edge_clearance * $dbu)}]
+foreach inst $tiles {
+  set box [$inst getBBox]
+  foreach layer [list $pin_layer_ew $pin_layer_ns] {
+    foreach west [list [expr {[$box xMin] - $clearance}] [$box xMax]] {
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        $west [$box yMin] [expr {$west + $clearance}] [$box yMax]]
+    }
+  }
+}
 pdngen
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage

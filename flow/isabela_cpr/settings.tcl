@@ -17,7 +17,8 @@ set clock_pin_layer M7
 
 # GRID
 # Rows in the control, the channels and the tie rows hang on M3 straps. M3 meets the mesh through M4, which the
-# tile-to-tile nets need free across the channels, so no grid via is let into the band of the tiles' side pins.
+# tile-to-tile nets need free across the channels, so no grid via is let into the band of the tiles' side pins,
+# nor within edge_clearance of a tile.
 set rail_straps {M3 0.09 0.072 4.32 1.08}
 set mesh_straps {
   {M6 0.288 0.096 5.4 1.08}
@@ -26,6 +27,39 @@ set mesh_straps {
   {M9 1.6 1.0 43.2 8.64}
 }
 set band_margin 0.5
+set edge_clearance 0.3
 
-# PLACEMENT
+# SCAN
+set scan_strip_height 4.0
+
+# PLACEMENT AND REPAIR
 set place_density 0.6
+set port_buffer BUFx4_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 5
+
+# CLOCK
+# Cells of the top tree: the entry from the port, the levels from the root down to the leaves, which drive one tile
+# each, and the control's branch, its tap on the trunk and its last cell, which also balances it. The tiles'
+# insertion is read from their views at the slew of index 3 (20 ps).
+set entry_cell BUFx12f_ASAP7_75t_L
+set trunk_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_cell BUFx4_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
+set branch_cell BUFx12f_ASAP7_75t_L
+set trunk_layers M6-M7
+set balance_step 15
+set tile_slew_index 3
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set control_max_skew 20
+set clock_max_slew 50
+
+# The hold cells of dr_*, and the hold they keep in hand at the fast corner, by the estimates and again on the
+# extracted wires. A session of one corner picks another reference register than one of two, with up to 10 ps less
+# credit for the clock path that it shares with dr_valid's.
+set output_hold_cell HB1xp67_ASAP7_75t_L
+set output_hold_margin 15
+
+# ROUTING AND FILL
+set route_adjustment 0.3
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

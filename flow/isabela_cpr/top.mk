@@ -1,81 +1,156 @@
-.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-checks top-clean
+.PHONY: top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-route top-final top-reports top-checks \
+  top-early top-tile-views top-clean
 
 # TOP
 TOP := build/isabela_cpr
 TOP_SDC := constraints/isabela_cpr.func.sdc
+TOP_SHIFT_SDC := constraints/isabela_cpr.shift.sdc
 TOP_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/isabela_cpr.json"))["files"]))')
 TOP_STAMPS := $(TOP)/stamps
 
-# The tile is a black box in synthesis and a macro in layout, by its abstract and, once written, its Liberty views.
+# TILE VIEWS
+# The tile is a black box in synthesis and a macro in layout. Its routed abstract, GDS and views are used once
+# they exist; until then the top takes the placed tile's abstract and views written here from a stand-in tree.
+# The tile's files are hashed into the stamps rather than made prerequisites, so that no top target rebuilds the
+# tile.
 TOP_TILE_LEF ?= build/cpr_tile/abstract/cpr_tile.lef
-TOP_TILE_LIBS ?=
+TOP_TILE_GDS ?= build/cpr_tile/final.gds
+TOP_TILE_VIEWS ?= $(if $(wildcard build/cpr_tile/views/cpr_tile_SS.lib),build/cpr_tile/views,$(TOP)/tile_views)
+TOP_TILE_HASH = $(shell cat $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_VIEWS)/cpr_tile_*.lib) | sha1sum | cut -c1-16)
+
+top-tile-views: $(foreach corner,SS TT FF,$(TOP)/tile_views/cpr_tile_$(corner).lib)
+
+$(TOP)/tile_views/tree.odb: build/cpr_tile/5_place.def flow/isabela_cpr/tile_tree.tcl
+	mkdir -p $(TOP)/tile_views $(TOP)/logs
+	$(FLOW_ENV) FLOW_INPUT=build/cpr_tile/5_place.odb FLOW_OUTPUT=$(TOP)/tile_views/tree \
+	  $(call place_and_route,flow/isabela_cpr/tile_tree.tcl,$(TOP)/logs/tile_tree.log)
+
+$(TOP)/tile_views/cpr_tile_%.lib: $(TOP)/tile_views/tree.odb flow/isabela_cpr/tile_views.tcl $(TILE_SDC)
+	$(FLOW_ENV) FLOW_CORNER=$* FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(call place_and_route,flow/isabela_cpr/tile_views.tcl,$(TOP)/logs/tile_view_$*.log)
 
 # SYNTHESIS
 top-synth: $(TOP)/synth/isabela_cpr.v
 
-$(TOP_STAMPS)/synth.sha1: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_TILE_LIBS) FORCE
+$(TOP_STAMPS)/synth.sha1: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl FORCE
 	@test -n "$(TOP_FILES)" || { echo "no RTL files for isabela_cpr in designs/isabela_cpr.json"; exit 1; }
-	$(call stamp,$(VT))
+	$(call stamp,$(VT) $(TOP_TILE_HASH))
 
 $(TOP)/synth/isabela_cpr.v: $(TOP_STAMPS)/synth.sha1
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth $(TOP)/logs
-	SYNTH_BLACKBOXES=cpr_tile SYNTH_MACRO_LIBS='$(TOP_TILE_LIBS)' \
+	SYNTH_BLACKBOXES=cpr_tile SYNTH_MACRO_LIBS='$(TOP_TILE_VIEWS)/cpr_tile_SS.lib' \
 	  $(call synthesize,isabela_cpr,$(TOP_FILES),$(TOP_SDC),$@,$(TOP)/synth/stages,$(TOP)/logs/synth.log)
 
 # LAYOUT
-TOP_COMMON := flow/isabela_cpr/setup.tcl flow/isabela_cpr/settings.tcl flow/common/save.tcl $(TOP_SDC) \
-  $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+# Stages up to placement time setup at SS alone. From the clock tree on, setup is repaired at SS and hold at FF,
+# both loaded.
+TOP_COMMON := flow/isabela_cpr/setup.tcl flow/isabela_cpr/settings.tcl flow/isabela_cpr/nets.tcl \
+  flow/isabela_cpr/clock_report.tcl flow/common/save.tcl tools/laypnr.tcl $(TOP_SDC)
 TOP_ENV = FLOW_DESIGN=isabela_cpr FLOW_VT='$(VT)' FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LEFS='$(TOP_TILE_LEF)' \
-  FLOW_MACRO_LIBS='$(TOP_TILE_LIBS)' FLOW_REPORTS=$(TOP)/reports
+  FLOW_TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_REPORTS=$(TOP)/reports
+TOP_TWO_CORNERS := FLOW_CORNERS="SS FF"
+TOP_BUILT_TREE := $(TOP_TWO_CORNERS) FLOW_TREE_BUILT=1
 
 top-floorplan: $(TOP)/3_pdn.odb
 top-pins: $(TOP)/2_pins.odb
 top-pdn: $(TOP)/3_pdn.odb
-top-place: $(TOP)/4_place.odb
+top-scan: $(TOP)/4_scan.odb
+top-place: $(TOP)/5_place.odb
+top-cts: $(TOP)/6_cts.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds top-reports top-checks
 
 $(TOP_STAMPS)/1_floorplan.sha1: $(TOP)/synth/isabela_cpr.v flow/isabela_cpr/floorplan.tcl $(TOP_COMMON) FORCE
-	$(call stamp,$(VT))
+	$(call stamp,$(VT) $(TOP_TILE_HASH))
 
 $(TOP)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.sha1
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_ENV) FLOW_NETLIST=$(TOP)/synth/isabela_cpr.v FLOW_OUTPUT=$(TOP)/1_floorplan \
 	  $(call place_and_route,flow/isabela_cpr/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 
-# $(call top_stage,STAGE,PREVIOUS,SCRIPT)
+# $(call top_stage,STAGE,PREVIOUS,SCRIPT[,SETTINGS]); SETTINGS are more FLOW_ variables for the stage.
 define top_stage
 $(TOP_STAMPS)/$(1).sha1: $(TOP)/$(2).odb $(3) $(TOP_COMMON) FORCE
-	$$(call stamp,$$(VT))
+	$$(call stamp,$$(VT) $$(TOP_TILE_HASH) $(4))
 
 $(TOP)/$(1).odb: $(TOP_STAMPS)/$(1).sha1
-	$$(TOP_ENV) FLOW_INPUT=$(TOP)/$(2).odb FLOW_OUTPUT=$(TOP)/$(1) \
+	$$(TOP_ENV) $(4) FLOW_INPUT=$(TOP)/$(2).odb FLOW_OUTPUT=$(TOP)/$(1) \
 	  $$(call place_and_route,$(3),$(TOP)/logs/$(1).log)
 endef
 
 $(eval $(call top_stage,2_pins,1_floorplan,flow/isabela_cpr/pins.tcl))
 $(eval $(call top_stage,3_pdn,2_pins,flow/isabela_cpr/pdn.tcl))
-$(eval $(call top_stage,4_place,3_pdn,flow/isabela_cpr/place.tcl))
+$(eval $(call top_stage,4_scan,3_pdn,flow/isabela_cpr/scan.tcl))
+$(eval $(call top_stage,5_place,4_scan,flow/isabela_cpr/place.tcl))
+$(eval $(call top_stage,6_cts,5_place,flow/isabela_cpr/clock.tcl,$(TOP_TWO_CORNERS)))
+$(eval $(call top_stage,7_route,6_cts,flow/isabela_cpr/route.tcl,$(TOP_BUILT_TREE)))
+$(eval $(call top_stage,final,7_route,flow/isabela_cpr/final.tcl,$(TOP_BUILT_TREE)))
 
-# CHECKS
-# Tile-to-tile nets straight across their channels, and no logic in the channels, on the placed layout.
-OPENROAD ?= openroad
+# REPORTS
+# Each corner is timed in a session of its own on the final extraction.
+top-reports: $(foreach corner,SS TT FF,$(TOP)/reports/final_$(corner).done)
+
+$(TOP)/reports/final_%.done: $(TOP)/final.odb flow/isabela_cpr/report.tcl
+	$(TOP_ENV) FLOW_CORNERS=$* FLOW_TREE_BUILT=1 FLOW_INPUT=$(TOP)/final.odb FLOW_SPEF=$(TOP)/final.spef \
+	  $(call place_and_route,flow/isabela_cpr/report.tcl,$(TOP)/logs/report_$*.log)
+	grep '^$* ' $(TOP)/logs/report_$*.log > $@
+
+# GDS
+# The kit's cells and the tile's own GDS replace their LEF views in the stream of the final DEF.
+TOP_KIT_GDS = $(foreach vt,$(VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(TOP_TILE_LEF)
 
+$(TOP_STAMPS)/gds.sha1: $(TOP)/final.odb flow/common/gds.py FORCE
+	$(call stamp,$(TOP_KIT_GDS) $(TOP_LEFS) $(shell sha1sum < $(TOP_TILE_GDS) 2>/dev/null))
+
+$(TOP)/final.gds: $(TOP_STAMPS)/gds.sha1
+	@test -f $(TOP_TILE_GDS) || { echo "no tile GDS at $(TOP_TILE_GDS)"; exit 1; }
+	GDS_DEF=$(TOP)/final.def GDS_LEFS='$(TOP_LEFS)' GDS_CELLS='$(TOP_KIT_GDS) $(TOP_TILE_GDS)' \
+	  GDS_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt GDS_OUTPUT=$@ \
+	  $(TIMED) $(TOP)/logs/gds.log.time klayout -b -r flow/common/gds.py > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+
+# CHECKS
+# Tile-to-tile nets straight across their channels, no logic in the channels and the top tree's figures, on the
+# latest layout; the tree needs a routed one.
+OPENROAD ?= openroad
+TOP_CHECKED ?= $(lastword $(wildcard $(TOP)/5_place.def $(TOP)/6_cts.def $(TOP)/final.def))
+TOP_CHECK_LIBS = $(foreach kind,SEQ INVBUF SIMPLE AO OA,$(foreach vt,$(VT),\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
+
 top-checks: $(TOP)/checks/passed
 
-$(TOP_STAMPS)/checks.sha1: $(TOP)/4_place.odb signoff/scripts/pin_alignment.tcl signoff/scripts/channel_cells.tcl \
-  $(TOP_TILE_LEF) FORCE
-	$(call stamp,$(VT))
+$(TOP_STAMPS)/checks.sha1: $(TOP_CHECKED) signoff/scripts/pin_alignment.tcl signoff/scripts/channel_cells.tcl \
+  signoff/scripts/clock_tree.tcl FORCE
+	$(call stamp,$(VT) $(TOP_TILE_HASH))
 
 $(TOP)/checks/passed: $(TOP_STAMPS)/checks.sha1
 	rm -f $@ && mkdir -p $(TOP)/checks
-	for check in pin_alignment channel_cells; do \
-	  LAYOUT_DEF=$(TOP)/4_place.def LAYOUT_LEFS='$(TOP_LEFS)' \
-	    $(OPENROAD) -no_init -no_splash -exit signoff/scripts/$$check.tcl > $(TOP)/checks/$$check.log 2>&1; \
+	for check in pin_alignment channel_cells clock_tree; do \
+	  LAYOUT_DEF=$(TOP_CHECKED) LAYOUT_LEFS='$(TOP_LEFS)' LAYOUT_LIBS='$(TOP_CHECK_LIBS)' \
+	    TILE_LIB=$(TOP_TILE_VIEWS)/cpr_tile_SS.lib \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit signoff/scripts/$$check.tcl \
+	    > $(TOP)/checks/$$check.log 2>&1; \
 	  status=$$?; grep -v '^\[\|^read ' $(TOP)/checks/$$check.log > $(TOP)/checks/$$check.rpt; \
 	  tail -1 $(TOP)/checks/$$check.rpt; test $$status -eq 0 || exit 1; \
 	done
 	touch $@
 
+# EARLY SIGN-OFF
+# Constraints and taps on the placed layout, with the tile timed by the views in use.
+top-early: $(TOP)/early.log
+
+$(TOP_STAMPS)/early.sha1: $(TOP)/5_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) signoff/isabela_cpr.toml \
+  signoff/isabela_cpr.limits.toml FORCE
+	$(call stamp,$(TOP_TILE_HASH))
+
+$(TOP)/early.log: $(TOP_STAMPS)/early.sha1
+	signoff run signoff/isabela_cpr.toml --early $(TOP)/5_place.def --out build/signoff/isabela_cpr.early \
+	  -D tile_views=$(TOP_TILE_VIEWS) -D tile_lef=$(TOP_TILE_LEF) -j $(THREADS) > $(TOP)/early.out 2>&1; \
+	  status=$$?; tail -1 $(TOP)/early.out; exit $$status
+	cp $(TOP)/early.out $@
+
 top-clean:
-	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/checks $(TOP)/[0-9]_*
+	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/checks $(TOP)/tile_views $(TOP)/[0-9]_* \
+	  $(TOP)/final.* $(TOP)/early.*

@@ -1,0 +1,158 @@
+include = "signoff/isabela_cpr.limits.toml"
+design = "designs/isabela_cpr.json"
+
+[vars]
+tile_views = "build/cpr_tile/views"
+tile_lef = "build/cpr_tile/abstract/cpr_tile.lef"
+
+[files]
+synth = "build/isabela_cpr/synth/isabela_cpr.v"
+def = "build/isabela_cpr/final.def"
+gds = "build/isabela_cpr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/isabela_cpr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isabela_cpr.shift.sdc"]
+
+[[macro]]
+name = "cpr_tile"
+lef = "$tile_lef"
+gds = "build/cpr_tile/final.gds"
+lib = { slow = "$tile_views/cpr_tile_SS.lib", typical = "$tile_views/cpr_tile_TT.lib", fast = "$tile_views/cpr_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the control's flops are swapped for scan flops and stitched into chains 8 and 9 after the floorplan, and the tiles' chains come with their layout"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has bits 31:30, and writes ignore unused bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through cpr_reset_sync in their own clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "presetn"]
+modes = ["shift"]
+reason = "while the chains shift, the scan muxes of the flops behind the reset synchronizers pass scan data, not the reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config_cdc.cfg_req*", "u_control.u_config_cdc.cfg_ack*", "u_control.u_config_cdc.need_cfg*",
+  "u_control.u_status_cdc.sts_req*", "u_control.u_status_cdc.sts_ack*", "u_control.u_status_cdc.ready_held*"]
+reason = "request and acknowledge toggles, the configuration request and ready, each through its own cpr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config_cdc.cfg_held*", "u_control.u_status_cdc.sts_held*"]
+reason = "held words, copied by a clock gate that follows the synchronized request toggle"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Bumps of 16 um stand over the M9 straps in two rows, at a quarter and three quarters of the height, so that each
+# rail has one on every one of its straps in both rows. Each bump feeds its strap at five points along it.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 10.8, 28.72], ["M9", 10.8, 32.72], ["M9", 10.8, 36.72], ["M9", 10.8, 40.72], ["M9", 10.8, 44.72], ["M9", 10.8, 102.16],
+  ["M9", 10.8, 106.16], ["M9", 10.8, 110.16], ["M9", 10.8, 114.16], ["M9", 10.8, 118.16], ["M9", 54, 28.72], ["M9", 54, 32.72],
+  ["M9", 54, 36.72], ["M9", 54, 40.72], ["M9", 54, 44.72], ["M9", 54, 102.16], ["M9", 54, 106.16], ["M9", 54, 110.16],
+  ["M9", 54, 114.16], ["M9", 54, 118.16], ["M9", 97.2, 28.72], ["M9", 97.2, 32.72], ["M9", 97.2, 36.72], ["M9", 97.2, 40.72],
+  ["M9", 97.2, 44.72], ["M9", 97.2, 102.16], ["M9", 97.2, 106.16], ["M9", 97.2, 110.16], ["M9", 97.2, 114.16], ["M9", 97.2, 118.16],
+  ["M9", 140.4, 28.72], ["M9", 140.4, 32.72], ["M9", 140.4, 36.72], ["M9", 140.4, 40.72], ["M9", 140.4, 44.72], ["M9", 140.4, 102.16],
+  ["M9", 140.4, 106.16], ["M9", 140.4, 110.16], ["M9", 140.4, 114.16], ["M9", 140.4, 118.16], ["M9", 183.6, 28.72], ["M9", 183.6, 32.72],
+  ["M9", 183.6, 36.72], ["M9", 183.6, 40.72], ["M9", 183.6, 44.72], ["M9", 183.6, 102.16], ["M9", 183.6, 106.16], ["M9", 183.6, 110.16],
+  ["M9", 183.6, 114.16], ["M9", 183.6, 118.16], ["M9", 226.8, 28.72], ["M9", 226.8, 32.72], ["M9", 226.8, 36.72], ["M9", 226.8, 40.72],
+  ["M9", 226.8, 44.72], ["M9", 226.8, 102.16], ["M9", 226.8, 106.16], ["M9", 226.8, 110.16], ["M9", 226.8, 114.16], ["M9", 226.8, 118.16],
+  ["M9", 270, 28.72], ["M9", 270, 32.72], ["M9", 270, 36.72], ["M9", 270, 40.72], ["M9", 270, 44.72], ["M9", 270, 102.16],
+  ["M9", 270, 106.16], ["M9", 270, 110.16], ["M9", 270, 114.16], ["M9", 270, 118.16], ["M9", 313.2, 28.72], ["M9", 313.2, 32.72],
+  ["M9", 313.2, 36.72], ["M9", 313.2, 40.72], ["M9", 313.2, 44.72], ["M9", 313.2, 102.16], ["M9", 313.2, 106.16], ["M9", 313.2, 110.16],
+  ["M9", 313.2, 114.16], ["M9", 313.2, 118.16], ["M9", 356.4, 28.72], ["M9", 356.4, 32.72], ["M9", 356.4, 36.72], ["M9", 356.4, 40.72],
+  ["M9", 356.4, 44.72], ["M9", 356.4, 102.16], ["M9", 356.4, 106.16], ["M9", 356.4, 110.16], ["M9", 356.4, 114.16], ["M9", 356.4, 118.16],
+  ["M9", 399.6, 28.72], ["M9", 399.6, 32.72], ["M9", 399.6, 36.72], ["M9", 399.6, 40.72], ["M9", 399.6, 44.72], ["M9", 399.6, 102.16],
+  ["M9", 399.6, 106.16], ["M9", 399.6, 110.16], ["M9", 399.6, 114.16], ["M9", 399.6, 118.16], ["M9", 442.8, 28.72], ["M9", 442.8, 32.72],
+  ["M9", 442.8, 36.72], ["M9", 442.8, 40.72], ["M9", 442.8, 44.72], ["M9", 442.8, 102.16], ["M9", 442.8, 106.16], ["M9", 442.8, 110.16],
+  ["M9", 442.8, 114.16], ["M9", 442.8, 118.16], ["M9", 486, 28.72], ["M9", 486, 32.72], ["M9", 486, 36.72], ["M9", 486, 40.72],
+  ["M9", 486, 44.72], ["M9", 486, 102.16], ["M9", 486, 106.16], ["M9", 486, 110.16], ["M9", 486, 114.16], ["M9", 486, 118.16],
+  ["M9", 529.2, 28.72], ["M9", 529.2, 32.72], ["M9", 529.2, 36.72], ["M9", 529.2, 40.72], ["M9", 529.2, 44.72], ["M9", 529.2, 102.16],
+  ["M9", 529.2, 106.16], ["M9", 529.2, 110.16], ["M9", 529.2, 114.16], ["M9", 529.2, 118.16], ["M9", 572.4, 28.72], ["M9", 572.4, 32.72],
+  ["M9", 572.4, 36.72], ["M9", 572.4, 40.72], ["M9", 572.4, 44.72], ["M9", 572.4, 102.16], ["M9", 572.4, 106.16], ["M9", 572.4, 110.16],
+  ["M9", 572.4, 114.16], ["M9", 572.4, 118.16], ["M9", 615.6, 28.72], ["M9", 615.6, 32.72], ["M9", 615.6, 36.72], ["M9", 615.6, 40.72],
+  ["M9", 615.6, 44.72], ["M9", 615.6, 102.16], ["M9", 615.6, 106.16], ["M9", 615.6, 110.16], ["M9", 615.6, 114.16], ["M9", 615.6, 118.16],
+  ["M9", 658.8, 28.72], ["M9", 658.8, 32.72], ["M9", 658.8, 36.72], ["M9", 658.8, 40.72], ["M9", 658.8, 44.72], ["M9", 658.8, 102.16],
+  ["M9", 658.8, 106.16], ["M9", 658.8, 110.16], ["M9", 658.8, 114.16], ["M9", 658.8, 118.16], ["M9", 702, 28.72], ["M9", 702, 32.72],
+  ["M9", 702, 36.72], ["M9", 702, 40.72], ["M9", 702, 44.72], ["M9", 702, 102.16], ["M9", 702, 106.16], ["M9", 702, 110.16],
+  ["M9", 702, 114.16], ["M9", 702, 118.16], ["M9", 745.2, 28.72], ["M9", 745.2, 32.72], ["M9", 745.2, 36.72], ["M9", 745.2, 40.72],
+  ["M9", 745.2, 44.72], ["M9", 745.2, 102.16], ["M9", 745.2, 106.16], ["M9", 745.2, 110.16], ["M9", 745.2, 114.16], ["M9", 745.2, 118.16],
+  ["M9", 788.4, 28.72], ["M9", 788.4, 32.72], ["M9", 788.4, 36.72], ["M9", 788.4, 40.72], ["M9", 788.4, 44.72], ["M9", 788.4, 102.16],
+  ["M9", 788.4, 106.16], ["M9", 788.4, 110.16], ["M9", 788.4, 114.16], ["M9", 788.4, 118.16], ["M9", 831.6, 28.72], ["M9", 831.6, 32.72],
+  ["M9", 831.6, 36.72], ["M9", 831.6, 40.72], ["M9", 831.6, 44.72], ["M9", 831.6, 102.16], ["M9", 831.6, 106.16], ["M9", 831.6, 110.16],
+  ["M9", 831.6, 114.16], ["M9", 831.6, 118.16], ["M9", 874.8, 28.72], ["M9", 874.8, 32.72], ["M9", 874.8, 36.72], ["M9", 874.8, 40.72],
+  ["M9", 874.8, 44.72], ["M9", 874.8, 102.16], ["M9", 874.8, 106.16], ["M9", 874.8, 110.16], ["M9", 874.8, 114.16], ["M9", 874.8, 118.16],
+  ["M9", 918, 28.72], ["M9", 918, 32.72], ["M9", 918, 36.72], ["M9", 918, 40.72], ["M9", 918, 44.72], ["M9", 918, 102.16],
+  ["M9", 918, 106.16], ["M9", 918, 110.16], ["M9", 918, 114.16], ["M9", 918, 118.16], ["M9", 961.2, 28.72], ["M9", 961.2, 32.72],
+  ["M9", 961.2, 36.72], ["M9", 961.2, 40.72], ["M9", 961.2, 44.72], ["M9", 961.2, 102.16], ["M9", 961.2, 106.16], ["M9", 961.2, 110.16],
+  ["M9", 961.2, 114.16], ["M9", 961.2, 118.16],
+]
+sources.VSS = [
+  ["M9", 13.4, 28.72], ["M9", 13.4, 32.72], ["M9", 13.4, 36.72], ["M9", 13.4, 40.72], ["M9", 13.4, 44.72], ["M9", 13.4, 102.16],
+  ["M9", 13.4, 106.16], ["M9", 13.4, 110.16], ["M9", 13.4, 114.16], ["M9", 13.4, 118.16], ["M9", 56.6, 28.72], ["M9", 56.6, 32.72],
+  ["M9", 56.6, 36.72], ["M9", 56.6, 40.72], ["M9", 56.6, 44.72], ["M9", 56.6, 102.16], ["M9", 56.6, 106.16], ["M9", 56.6, 110.16],
+  ["M9", 56.6, 114.16], ["M9", 56.6, 118.16], ["M9", 99.8, 28.72], ["M9", 99.8, 32.72], ["M9", 99.8, 36.72], ["M9", 99.8, 40.72],
+  ["M9", 99.8, 44.72], ["M9", 99.8, 102.16], ["M9", 99.8, 106.16], ["M9", 99.8, 110.16], ["M9", 99.8, 114.16], ["M9", 99.8, 118.16],
+  ["M9", 143, 28.72], ["M9", 143, 32.72], ["M9", 143, 36.72], ["M9", 143, 40.72], ["M9", 143, 44.72], ["M9", 143, 102.16],
+  ["M9", 143, 106.16], ["M9", 143, 110.16], ["M9", 143, 114.16], ["M9", 143, 118.16], ["M9", 186.2, 28.72], ["M9", 186.2, 32.72],
+  ["M9", 186.2, 36.72], ["M9", 186.2, 40.72], ["M9", 186.2, 44.72], ["M9", 186.2, 102.16], ["M9", 186.2, 106.16], ["M9", 186.2, 110.16],
+  ["M9", 186.2, 114.16], ["M9", 186.2, 118.16], ["M9", 229.4, 28.72], ["M9", 229.4, 32.72], ["M9", 229.4, 36.72], ["M9", 229.4, 40.72],
+  ["M9", 229.4, 44.72], ["M9", 229.4, 102.16], ["M9", 229.4, 106.16], ["M9", 229.4, 110.16], ["M9", 229.4, 114.16], ["M9", 229.4, 118.16],
+  ["M9", 272.6, 28.72], ["M9", 272.6, 32.72], ["M9", 272.6, 36.72], ["M9", 272.6, 40.72], ["M9", 272.6, 44.72], ["M9", 272.6, 102.16],
+  ["M9", 272.6, 106.16], ["M9", 272.6, 110.16], ["M9", 272.6, 114.16], ["M9", 272.6, 118.16], ["M9", 315.8, 28.72], ["M9", 315.8, 32.72],
+  ["M9", 315.8, 36.72], ["M9", 315.8, 40.72], ["M9", 315.8, 44.72], ["M9", 315.8, 102.16], ["M9", 315.8, 106.16], ["M9", 315.8, 110.16],
+  ["M9", 315.8, 114.16], ["M9", 315.8, 118.16], ["M9", 359, 28.72], ["M9", 359, 32.72], ["M9", 359, 36.72], ["M9", 359, 40.72],
+  ["M9", 359, 44.72], ["M9", 359, 102.16], ["M9", 359, 106.16], ["M9", 359, 110.16], ["M9", 359, 114.16], ["M9", 359, 118.16],
+  ["M9", 402.2, 28.72], ["M9", 402.2, 32.72], ["M9", 402.2, 36.72], ["M9", 402.2, 40.72], ["M9", 402.2, 44.72], ["M9", 402.2, 102.16],
+  ["M9", 402.2, 106.16], ["M9", 402.2, 110.16], ["M9", 402.2, 114.16], ["M9", 402.2, 118.16], ["M9", 445.4, 28.72], ["M9", 445.4, 32.72],
+  ["M9", 445.4, 36.72], ["M9", 445.4, 40.72], ["M9", 445.4, 44.72], ["M9", 445.4, 102.16], ["M9", 445.4, 106.16], ["M9", 445.4, 110.16],
+  ["M9", 445.4, 114.16], ["M9", 445.4, 118.16], ["M9", 488.6, 28.72], ["M9", 488.6, 32.72], ["M9", 488.6, 36.72], ["M9", 488.6, 40.72],
+  ["M9", 488.6, 44.72], ["M9", 488.6, 102.16], ["M9", 488.6, 106.16], ["M9", 488.6, 110.16], ["M9", 488.6, 114.16], ["M9", 488.6, 118.16],
+  ["M9", 531.8, 28.72], ["M9", 531.8, 32.72], ["M9", 531.8, 36.72], ["M9", 531.8, 40.72], ["M9", 531.8, 44.72], ["M9", 531.8, 102.16],
+  ["M9", 531.8, 106.16], ["M9", 531.8, 110.16], ["M9", 531.8, 114.16], ["M9", 531.8, 118.16], ["M9", 575, 28.72], ["M9", 575, 32.72],
+  ["M9", 575, 36.72], ["M9", 575, 40.72], ["M9", 575, 44.72], ["M9", 575, 102.16], ["M9", 575, 106.16], ["M9", 575, 110.16],
+  ["M9", 575, 114.16], ["M9", 575, 118.16], ["M9", 618.2, 28.72], ["M9", 618.2, 32.72], ["M9", 618.2, 36.72], ["M9", 618.2, 40.72],
+  ["M9", 618.2, 44.72], ["M9", 618.2, 102.16], ["M9", 618.2, 106.16], ["M9", 618.2, 110.16], ["M9", 618.2, 114.16], ["M9", 618.2, 118.16],
+  ["M9", 661.4, 28.72], ["M9", 661.4, 32.72], ["M9", 661.4, 36.72], ["M9", 661.4, 40.72], ["M9", 661.4, 44.72], ["M9", 661.4, 102.16],
+  ["M9", 661.4, 106.16], ["M9", 661.4, 110.16], ["M9", 661.4, 114.16], ["M9", 661.4, 118.16], ["M9", 704.6, 28.72], ["M9", 704.6, 32.72],
+  ["M9", 704.6, 36.72], ["M9", 704.6, 40.72], ["M9", 704.6, 44.72], ["M9", 704.6, 102.16], ["M9", 704.6, 106.16], ["M9", 704.6, 110.16],
+  ["M9", 704.6, 114.16], ["M9", 704.6, 118.16], ["M9", 747.8, 28.72], ["M9", 747.8, 32.72], ["M9", 747.8, 36.72], ["M9", 747.8, 40.72],
+  ["M9", 747.8, 44.72], ["M9", 747.8, 102.16], ["M9", 747.8, 106.16], ["M9", 747.8, 110.16], ["M9", 747.8, 114.16], ["M9", 747.8, 118.16],
+  ["M9", 791, 28.72], ["M9", 791, 32.72], ["M9", 791, 36.72], ["M9", 791, 40.72], ["M9", 791, 44.72], ["M9", 791, 102.16],
+  ["M9", 791, 106.16], ["M9", 791, 110.16], ["M9", 791, 114.16], ["M9", 791, 118.16], ["M9", 834.2, 28.72], ["M9", 834.2, 32.72],
+  ["M9", 834.2, 36.72], ["M9", 834.2, 40.72], ["M9", 834.2, 44.72], ["M9", 834.2, 102.16], ["M9", 834.2, 106.16], ["M9", 834.2, 110.16],
+  ["M9", 834.2, 114.16], ["M9", 834.2, 118.16], ["M9", 877.4, 28.72], ["M9", 877.4, 32.72], ["M9", 877.4, 36.72], ["M9", 877.4, 40.72],
+  ["M9", 877.4, 44.72], ["M9", 877.4, 102.16], ["M9", 877.4, 106.16], ["M9", 877.4, 110.16], ["M9", 877.4, 114.16], ["M9", 877.4, 118.16],
+  ["M9", 920.6, 28.72], ["M9", 920.6, 32.72], ["M9", 920.6, 36.72], ["M9", 920.6, 40.72], ["M9", 920.6, 44.72], ["M9", 920.6, 102.16],
+  ["M9", 920.6, 106.16], ["M9", 920.6, 110.16], ["M9", 920.6, 114.16], ["M9", 920.6, 118.16],
+]
