@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
+.PHONY: all ci signoff pictures pin-order tile-eqcheck-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
   tile-abstract tile-eqcheck tile-early tile-clean FORCE
 
 all: tile-final tile-views tile-eqcheck tile-early
@@ -175,3 +175,67 @@ tile-clean:
 FORCE:
 
 -include flow/isabela_cpr/top.mk
+
+# PROJECT CHECKS
+include signoff/scripts/checks.mk
+
+# PIN ORDER
+# The order of the datapath pins for the equalizer and derotator owners, from the placed top level.
+pin-order: doc/pin_order.csv
+
+doc/pin_order.csv: $(TOP)/5_place.def flow/isabela_cpr/pin_order.py
+	python3 flow/isabela_cpr/pin_order.py $< $@
+
+# PICTURES
+pictures: runs/pictures/cpr_tile.png runs/pictures/isabela_cpr.png runs/pictures/isabela_cpr_small.png
+
+runs/pictures/cpr_tile.png: $(TILE)/final.gds flow/common/picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=300 -r flow/common/picture.py
+
+runs/pictures/isabela_cpr.png: $(TOP)/final.gds flow/common/picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=1600 -r flow/common/picture.py
+
+runs/pictures/isabela_cpr_small.png: $(TOP)/final.gds flow/common/picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=640 -r flow/common/picture.py
+
+# EQUIVALENCE OF THE PLACED TILE
+# The continuous integration stops at placement, so it proves the placed netlist against the synthesized one.
+tile-eqcheck-placed: $(TILE)/eqcheck/rtl/passed $(TILE)/eqcheck/placed/passed
+
+$(TILE)/eqcheck/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v flow/common/netlist_without_ports.tcl
+	rm -f $@ && mkdir -p $(TILE)/eqcheck/placed/in
+	$(FLOW_ENV) FLOW_NETLIST=$(TILE)/synth/cpr_tile.v FLOW_DROP_PORTS='scan_out*' \
+	  FLOW_OUTPUT=$(TILE)/eqcheck/placed/in/golden.v \
+	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_placed_golden.log)
+	$(FLOW_ENV) FLOW_INPUT=$(TILE)/5_place.odb FLOW_DROP_PORTS='scan_out*' \
+	  FLOW_OUTPUT=$(TILE)/eqcheck/placed/in/netlist.v \
+	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_placed_netlist.log)
+	$(call equivalence_of_netlists,cpr_tile,$(TILE)/eqcheck/placed,clk_dsp,scan_en_in=0)
+	touch $@
+
+# CONTINUOUS INTEGRATION
+# The test command. It runs the lock, design and bench checks at both levels with the tile's mutants, the tile
+# through placement with its floorplan and scan targets and its equivalence to the RTL, and the early sign-off of
+# both levels: the tile on its placed layout and the top on its synthesized netlist. The top's mutants take about
+# 19 minutes and run with make signoff.
+SIGNOFF ?= signoff
+CI := build/ci
+
+ci:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/tile
+	$(SIGNOFF) run signoff/isabela_cpr.toml --only lock,design,bench -j $(THREADS) --out $(CI)/top
+	$(MAKE) tile-place check-outline tile-eqcheck-placed
+	$(SIGNOFF) run signoff/cpr_tile.toml --early $(TILE)/5_place.def -j $(THREADS) --out $(CI)/tile_early
+	$(MAKE) top-tile-views top-synth TOP_TILE_VIEWS=$(TOP)/tile_views
+	$(SIGNOFF) run signoff/isabela_cpr.toml --early $(TOP)/synth/isabela_cpr.v -j $(THREADS) --out $(CI)/top_early \
+	  -D tile_views=$(TOP)/tile_views
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks.
+signoff: all top-final
+	status=0; \
+	$(SIGNOFF) run signoff/cpr_tile.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/isabela_cpr.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks top-checks || status=1; \
+	exit $$status
