@@ -8,12 +8,14 @@ CHECK_TILE_NETLIST ?= build/cpr_tile/final.v
 CHECK_TOP_NETLIST ?= build/isabela_cpr/final.v
 CHECK_TILE_DEF ?= build/cpr_tile/5_place.def
 CHECK_TOP_DEF ?= build/isabela_cpr/final.def
+# Keep-outs over the channels are a placement target: fill and the clock buffers go in after them.
+CHECK_TOP_PLACED_DEF ?= build/isabela_cpr/5_place.def
 CHECK_TILE_LEF ?= build/cpr_tile/abstract/cpr_tile.lef
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Parasitics of each level at a corner (SS or FF).
 check_tile_spef = build/cpr_tile/views/cpr_tile_$(1).spef
-check_top_spef = build/isabela_cpr/views/isabela_cpr_$(1).spef
+check_top_spef = build/isabela_cpr/final.spef
 
 # $(call check,NAME,COMMAND) runs a check with its output in build/checks/NAME.log, shows that output and keeps the
 # check's exit status.
@@ -28,7 +30,7 @@ check-outline:
 	  $(addprefix --lef ,$(CHECK_CELL_LEFS)))
 
 check-outline-top:
-	@$(call check,outline_top,python3 signoff/scripts/outline.py --def $(CHECK_TOP_DEF) \
+	@$(call check,outline_top,python3 signoff/scripts/outline.py --def $(CHECK_TOP_PLACED_DEF) \
 	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_TILE_LEF)))
 
 # SIMULATIONS
