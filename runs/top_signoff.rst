@@ -1,7 +1,8 @@
 Top level: first whole sign-off
 ===============================
 
-The first whole sign-off of ``isabela_cpr`` (commit ddb3fa1, with the tile's views of commit 9f3cab5) passed timing
+The first whole sign-off of ``isabela_cpr`` (flow of commit ddb3fa1; it started while the tile was being rebuilt, so it
+may have read tile views of two builds) passed timing
 in both modes at all three corners, the clocks, IR drop, the bench with its mutants and coverage, equivalence and
 DRC. It failed on four items and one error::
 
