@@ -214,22 +214,21 @@ $(TILE)/eqcheck/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v flow
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# The test command. It runs the lock, design and bench checks at both levels with the tile's mutants, the tile
-# through placement with its floorplan and scan targets and its equivalence to the RTL, and the early sign-off of
-# both levels: the tile on its placed layout and the top on its synthesized netlist. The top's mutants take about
-# 19 minutes and run with make signoff.
+# The test command. It runs the lock, design, bench and coverage checks at both levels with the tile's mutants, the
+# tile through placement with its floorplan and scan targets and its equivalence to the RTL, and the early sign-off
+# of both levels: the tile on its placed layout and the top on its synthesized netlist, timed with the tile's own
+# views. The top's mutants take about 19 minutes and run with make signoff.
 SIGNOFF ?= signoff
 CI := build/ci
 
 ci:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/tile
-	$(SIGNOFF) run signoff/isabela_cpr.toml --only lock,design,bench -j $(THREADS) --out $(CI)/top
+	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tile
+	$(SIGNOFF) run signoff/isabela_cpr.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI)/top
 	$(MAKE) tile-place check-outline tile-eqcheck-placed
 	$(SIGNOFF) run signoff/cpr_tile.toml --early $(TILE)/5_place.def -j $(THREADS) --out $(CI)/tile_early
-	$(MAKE) top-tile-views top-synth TOP_TILE_VIEWS=$(TOP)/tile_views
-	$(SIGNOFF) run signoff/isabela_cpr.toml --early $(TOP)/synth/isabela_cpr.v -j $(THREADS) --out $(CI)/top_early \
-	  -D tile_views=$(TOP)/tile_views
+	$(MAKE) tile-views top-synth
+	$(SIGNOFF) run signoff/isabela_cpr.toml --early $(TOP)/synth/isabela_cpr.v -j $(THREADS) --out $(CI)/top_early
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks.
