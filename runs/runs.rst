@@ -11,6 +11,7 @@ tile  083ce64   synthesis            n/a          n/a        n/a          n/a   
 tile  083ce64   placement            -6.4         -286       not timed    n/a        n/a      26,491    n/a
 tile  9f3cab5   routed, sign-off     -100.8       -20,380    +5.4         0          0        29,364    3,940
 tile  c83691d   routed, sign-off     +3.1         0          +8.5         0          0        29,383    3,937
+tile  c83691d   whole run, PASS      +3.1         0          +8.5         0          0        29,383    3,937
 top   ddb3fa1   routed, sign-off     +58          0          +5.0         0          0        14,099    1,982
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
@@ -21,6 +22,7 @@ Records
 - ``tile_placement_feedthrough.rst``: the slot-bus feedthrough budget of 47 ps could not be met; 60 ps.
 - ``tile_signoff_input_budget.rst``: input hold at FF against input setup at SS; inputs get 260 ps.
 - ``top_signoff.rst``: the first whole sign-off of the top level and what it left open.
+- ``tile_signoff_pass.rst``: the tile's whole sign-off with SIGNOFF PASS.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
 in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for the tile.
