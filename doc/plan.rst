@@ -202,6 +202,9 @@ stage function                                                    seen at
 The latency from ``eq_data`` to ``dr_phase`` is 20 cycles for every tile, class and window length, inside the limit of
 28. The 8 spare cycles are kept for timing closure.
 
+The RTL that implements this specification is frozen at commit 431a749. A later change needs a reason from a report, a
+review or a failing test.
+
 The ring
 --------
 
