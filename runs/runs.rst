@@ -23,6 +23,7 @@ Records
 - ``tile_signoff_input_budget.rst``: input hold at FF against input setup at SS; inputs get 260 ps.
 - ``top_signoff.rst``: the first whole sign-off of the top level and what it left open.
 - ``tile_signoff_pass.rst``: the tile's whole sign-off with SIGNOFF PASS.
+- ``mutants.rst``: survivors of the first mutant runs and the tests that answer them.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
 in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for the tile.
