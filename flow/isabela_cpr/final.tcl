@@ -19,8 +19,10 @@ write_verilog -remove_cells [concat TAPCELL* $fillers] $::env(FLOW_OUTPUT).v
 source flow/common/save.tcl
 
 # CHECKS
-set violations [detailed_route -check_only -output_drc $reports/final_drc.rpt -verbose 0]
-puts "Router violations: $violations"
+detailed_route -check_only -output_drc $reports/final_drc.rpt -verbose 0
+set file [open $reports/final_drc.rpt]
+puts "Router violations: [regexp -all {violation type} [read $file]]"
+close $file
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
