@@ -466,21 +466,23 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 - The slot pitch is the tile width plus the channel, rounded down to the common grid of the 0.054 um site and the
-  0.048 um M5 pitch (0.432 um): 58.32 um, which leaves channels of 9.72 um. Slot 0 starts at x = 34.128 um, so the
-  control region is 24.4 um wide. Slot 15 ends at 957.528 um, followed by a gap for the east loop-back and rows for the
-  ties. The die is 977.454 x 154.44 um.
+  0.048 um M5 pitch (0.432 um): 57.456 um, which leaves channels of 9.774 um. Slot 0 starts at x = 34.128 um, so the
+  control region is about 24.4 um wide. The die is 963.63 x 147.42 um.
 - Tile y positions lie on a 2.16 um grid (the common multiple of the 0.27 um row and the 0.048 um M4 pitch), so every
   tile pin lies on a top-level M4 track and faces its partner straight across the channel.
-- Rows exist only in the control region, the channels and the tie rows. Hard placement blockages cover the channels
-  except their tap columns, and the clock buffers are placed there by the clock script.
+- Rows exist in the control region, the channels, the tie rows at the east end and two bands above and below the
+  tiles. The bands hold the buffer behind every ``eq_data`` and ``dr_phase`` port and the hold cells of ``dr_*``.
+  Placement blockages cover the channels, where only the clock script places buffers; the final stage fills every
+  row so that each n-well reaches a tap.
 - ``eq_data`` and ``dr_phase`` pins sit at the x of the tile pins they join.
 
 Clock
 ~~~~~
 
 - Top tree from the ``clk_dsp`` pin in the channel between slots 7 and 8: a balanced spine on M6/M7 over the row,
-  buffers only in channels, one leaf buffer per tile next to its clock pin and a branch to the control. Budget at SS:
-  pin to tile clock pin at most 300 ps, spread between tile pins at most 30 ps.
+  buffers only in channels, one leaf buffer per tile next to its clock pin and a branch to the control that matches
+  the tiles' insertion from their Liberty views. Budget at SS: pin to tile clock pin at most 300 ps (245 to 285 ps
+  routed), spread between tile pins at most 30 ps (6.5 ps).
 - Tile tree: at most 250 ps from the tile pin to any flop at SS, skew at most 40 ps.
 - Block totals by flat timing: insertion at most 595 ps at SS and skew within ``clk_dsp`` at most 100 ps.
 

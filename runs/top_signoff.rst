@@ -37,3 +37,10 @@ Diagnosis.
 
 Not checked in this run: flat timing across the tiles (the project's own script), and the top with the tile's final
 views.
+
+After the run. The final stage now fills every row, buffers every port in row bands above and below the tiles, and
+the configuration allows the two unused write-data bits. On that layout ``--only
+electrical,structure,lvs,placement,routing,slack,clocks`` passes (setup +59 ps, hold +7.7 ps), and ``--only levels``
+passes against the tile's passing run. The top's own clock report gives 245 to 285 ps from the pin to the tile clock
+pins at SS, 6.5 ps of spread between them and 419 ps of insertion to any flop. Not run again on it: drc, grid, ir,
+power, gatesim, equiv, rtl and crossings, and a whole run with ``--record``.
