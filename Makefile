@@ -1,10 +1,10 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff pictures pin-order tile-eqcheck-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
-  tile-abstract tile-eqcheck tile-early tile-clean FORCE
+.PHONY: all ci signoff pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
+  tile-abstract tile-equivalence tile-early tile-clean FORCE
 
-all: tile-final tile-views tile-eqcheck tile-early
+all: tile-final tile-views tile-equivalence tile-early
 
 # TILE
 TILE := build/cpr_tile
@@ -34,7 +34,7 @@ $(TILE)/synth/cpr_tile.v: $(STAMPS)/synth.sha1
 
 # LAYOUT
 FLOW_COMMON := flow/common/setup.tcl flow/common/save.tcl flow/cpr_tile/settings.tcl flow/cpr_tile/chains.tcl \
-  flow/cpr_tile/scan_enable.tcl flow/cpr_tile/slvt.tcl flow/cpr_tile/feedthroughs.tcl tools/laypnr.tcl $(TILE_SDC)
+  flow/cpr_tile/scan_enable.tcl flow/cpr_tile/slvt.tcl flow/cpr_tile/feedthroughs.tcl tools/pnr_settings.tcl $(TILE_SDC)
 FLOW_ENV = FLOW_DESIGN=cpr_tile FLOW_VT='$(LAYOUT_VT)' FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE)/reports
 
 tile-floorplan: $(TILE)/3_pdn.odb
@@ -130,30 +130,30 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and the final netlist against the synthesized one with scan
 # enable low. The scan outputs are tied low in the RTL and carry the chains in layout, so both netlists lose them.
-tile-eqcheck: $(TILE)/eqcheck/rtl/passed $(TILE)/eqcheck/layout/passed
+tile-equivalence: $(TILE)/equivalence/rtl/passed $(TILE)/equivalence/layout/passed
 
-$(STAMPS)/eqcheck_rtl.sha1: $(TILE)/synth/cpr_tile.v $(TILE_FILES) tools/tools.mk FORCE
+$(STAMPS)/equivalence_rtl.sha1: $(TILE)/synth/cpr_tile.v $(TILE_FILES) tools/tools.mk FORCE
 	$(call stamp,$(LAYOUT_VT))
 
-$(TILE)/eqcheck/rtl/passed: $(STAMPS)/eqcheck_rtl.sha1
-	rm -f $@ && mkdir -p $(TILE)/eqcheck/rtl/in
-	cp $(TILE)/synth/cpr_tile.v $(TILE)/eqcheck/rtl/in/netlist.v
-	$(call equivalence_to_rtl,cpr_tile,$(TILE_FILES),$(TILE)/eqcheck/rtl,$(TILE)/synth/stages,clk_dsp)
+$(TILE)/equivalence/rtl/passed: $(STAMPS)/equivalence_rtl.sha1
+	rm -f $@ && mkdir -p $(TILE)/equivalence/rtl/in
+	cp $(TILE)/synth/cpr_tile.v $(TILE)/equivalence/rtl/in/netlist.v
+	$(call equivalence_to_rtl,cpr_tile,$(TILE_FILES),$(TILE)/equivalence/rtl,$(TILE)/synth/stages,clk_dsp)
 	touch $@
 
-$(STAMPS)/eqcheck_layout.sha1: $(TILE)/final.odb $(TILE)/synth/cpr_tile.v flow/common/netlist_without_ports.tcl \
+$(STAMPS)/equivalence_layout.sha1: $(TILE)/final.odb $(TILE)/synth/cpr_tile.v flow/common/netlist_without_ports.tcl \
   tools/tools.mk FORCE
 	$(call stamp,$(LAYOUT_VT))
 
-$(TILE)/eqcheck/layout/passed: $(STAMPS)/eqcheck_layout.sha1
-	rm -f $@ && mkdir -p $(TILE)/eqcheck/layout/in
+$(TILE)/equivalence/layout/passed: $(STAMPS)/equivalence_layout.sha1
+	rm -f $@ && mkdir -p $(TILE)/equivalence/layout/in
 	$(FLOW_ENV) FLOW_NETLIST=$(TILE)/synth/cpr_tile.v FLOW_DROP_PORTS='scan_out*' \
-	  FLOW_OUTPUT=$(TILE)/eqcheck/layout/in/golden.v \
-	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_golden.log)
+	  FLOW_OUTPUT=$(TILE)/equivalence/layout/in/golden.v \
+	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/equivalence_golden.log)
 	$(FLOW_ENV) FLOW_INPUT=$(TILE)/final.odb FLOW_DROP_PORTS='scan_out*' \
-	  FLOW_OUTPUT=$(TILE)/eqcheck/layout/in/netlist.v \
-	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_netlist.log)
-	$(call equivalence_of_netlists,cpr_tile,$(TILE)/eqcheck/layout,clk_dsp,scan_en_in=0)
+	  FLOW_OUTPUT=$(TILE)/equivalence/layout/in/netlist.v \
+	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/equivalence_netlist.log)
+	$(call equivalence_of_netlists,cpr_tile,$(TILE)/equivalence/layout,clk_dsp,scan_en_in=0)
 	touch $@
 
 # EARLY SIGN-OFF
@@ -169,7 +169,7 @@ $(TILE)/early.log: $(STAMPS)/early.sha1
 	cp $(TILE)/early.out $@
 
 tile-clean:
-	rm -rf $(TILE)/synth $(TILE)/stamps $(TILE)/logs $(TILE)/reports $(TILE)/eqcheck $(TILE)/abstract $(TILE)/views \
+	rm -rf $(TILE)/synth $(TILE)/stamps $(TILE)/logs $(TILE)/reports $(TILE)/equivalence $(TILE)/abstract $(TILE)/views \
 	  $(TILE)/[0-9]_* $(TILE)/final.* $(TILE)/early.*
 
 FORCE:
@@ -200,17 +200,17 @@ runs/pictures/isabela_cpr_small.png: $(TOP)/final.gds flow/common/picture.py
 
 # EQUIVALENCE OF THE PLACED TILE
 # The continuous integration stops at placement, so it proves the placed netlist against the synthesized one.
-tile-eqcheck-placed: $(TILE)/eqcheck/rtl/passed $(TILE)/eqcheck/placed/passed
+tile-equivalence-placed: $(TILE)/equivalence/rtl/passed $(TILE)/equivalence/placed/passed
 
-$(TILE)/eqcheck/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v flow/common/netlist_without_ports.tcl
-	rm -f $@ && mkdir -p $(TILE)/eqcheck/placed/in
+$(TILE)/equivalence/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v flow/common/netlist_without_ports.tcl
+	rm -f $@ && mkdir -p $(TILE)/equivalence/placed/in
 	$(FLOW_ENV) FLOW_NETLIST=$(TILE)/synth/cpr_tile.v FLOW_DROP_PORTS='scan_out*' \
-	  FLOW_OUTPUT=$(TILE)/eqcheck/placed/in/golden.v \
-	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_placed_golden.log)
+	  FLOW_OUTPUT=$(TILE)/equivalence/placed/in/golden.v \
+	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/equivalence_placed_golden.log)
 	$(FLOW_ENV) FLOW_INPUT=$(TILE)/5_place.odb FLOW_DROP_PORTS='scan_out*' \
-	  FLOW_OUTPUT=$(TILE)/eqcheck/placed/in/netlist.v \
-	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/eqcheck_placed_netlist.log)
-	$(call equivalence_of_netlists,cpr_tile,$(TILE)/eqcheck/placed,clk_dsp,scan_en_in=0)
+	  FLOW_OUTPUT=$(TILE)/equivalence/placed/in/netlist.v \
+	  $(call place_and_route,flow/common/netlist_without_ports.tcl,$(TILE)/logs/equivalence_placed_netlist.log)
+	$(call equivalence_of_netlists,cpr_tile,$(TILE)/equivalence/placed,clk_dsp,scan_en_in=0)
 	touch $@
 
 # CONTINUOUS INTEGRATION
@@ -225,7 +225,7 @@ ci:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tile
 	$(SIGNOFF) run signoff/isabela_cpr.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI)/top
-	$(MAKE) tile-place check-outline tile-eqcheck-placed
+	$(MAKE) tile-place check-outline tile-equivalence-placed
 	$(SIGNOFF) run signoff/cpr_tile.toml --early $(TILE)/5_place.def -j $(THREADS) --out $(CI)/tile_early
 	$(MAKE) tile-views top-synth
 	$(SIGNOFF) run signoff/isabela_cpr.toml --early $(TOP)/synth/isabela_cpr.v -j $(THREADS) --out $(CI)/top_early
