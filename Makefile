@@ -234,7 +234,7 @@ ci:
 # Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks.
 signoff: all top-final
 	status=0; \
-	$(SIGNOFF) run signoff/cpr_tile.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/isabela_cpr.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/cpr_tile.toml --record -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/isabela_cpr.toml --record -j $(THREADS) || status=1; \
 	$(MAKE) -k checks top-checks || status=1; \
 	exit $$status

@@ -69,3 +69,7 @@ max = 28
 figure = "throughput_gbd"
 value = "bench_symbols_per_cycle / period_clk_dsp_ns"
 min = 136
+
+[[goal]]
+figure = "die_area_um2"
+max = 142100
