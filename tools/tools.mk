@@ -35,9 +35,10 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST=
 
 # PLACE AND ROUTE
 # $(call place_and_route,SCRIPT,LOG); the script takes its files from FLOW_ variables, and the setup of every
-# stage sources the tool's own settings.
-place_and_route = FLOW_TOOL_SETTINGS=tools/pnr_settings.tcl $(TIMED) $(2).time \
-  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { grep -v 'STA-1212' $(2) | tail -20; exit 1; }
+# stage sources the procs around the tool's own commands and the tool's own settings.
+place_and_route = FLOW_TOOL_COMMANDS=tools/pnr_commands.tcl FLOW_TOOL_SETTINGS=tools/pnr_settings.tcl \
+  $(TIMED) $(2).time $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+  || { grep -v 'STA-1212' $(2) | tail -20; exit 1; }
 
 # EQUIVALENCE
 # The checker refuses a path through a link and inputs in its working folder, so each job runs in the real folder
