@@ -92,3 +92,22 @@ endef
 # SIMULATION
 # $(call simulate,FILES,TOP,LOG) runs a bench from a file list in four states, with the cell models' timing off.
 simulate = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 > $(3) 2>&1
+
+# BENCH IN VERILATOR
+# $(call verilate,TOP,FILES,FOLDER,PARAMETERS,LOG) builds a bench with the options of the sign-off's bench check,
+# with PARAMETERS (name=value pairs) set on the bench's top; $(call run_bench,FOLDER,PLUSARGS,LOG) runs it once.
+VERILATOR ?= verilator
+verilate = $(TIMED) $(5).time $(VERILATOR) --binary -j $(THREADS) --top-module $(1) --prefix Vbench -o bench \
+  --Mdir $(3) --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --output-groups $(THREADS) --output-split-cfuncs 1000 \
+  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 $(addprefix -G,$(4)) $(2) > $(5) 2>&1 \
+  || { grep -m 5 '^%Error' $(5); exit 1; }
+run_bench = $(TIMED) $(3).time $(1)/bench +verilator+seed+1 $(2) > $(3) 2>&1 < /dev/null
+
+# SWITCHING ACTIVITY
+# $(call simulate_activity,FILES,TOP,PLUSARGS,SAIF,SCOPE,FROM,LOG) runs a bench as simulate does and writes the
+# toggles of every net under SCOPE (a dotted path), from FROM ps to the end of the run, as SAIF. Registers start
+# known, a netlist's at random and the RTL's at 0: from unknown ones, registers without a reset keep the control's
+# status words unknown in four states, and an RTL tile passes unknown values to a neighbour at gate level.
+simulate_activity = $(TIMED) $(7).time $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 \
+  -initreg random:1 --x-initial 0 $(3) --activity $(4) --activity-scope $(5) --activity-from $(6) > $(7) 2>&1
