@@ -4,8 +4,7 @@ set reports $::env(FLOW_REPORTS)
 
 # CLOCK TREE
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+build_clock_tree $clock_max_skew $clock_max_slew -buf_list $clock_buffers -root_buf $clock_root_buffer
 report_clock_latency -digits 1
 
 # PORT BUDGETS

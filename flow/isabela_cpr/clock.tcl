@@ -138,7 +138,7 @@ foreach iterm $sinks {
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers $trunk_layers [$net getName]
+  route_net_on_layers [$net getName] $trunk_layers
 }
 puts "Top tree: [llength $trunk] buffers in the channels"
 
@@ -154,8 +154,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach nets [list $gated [list clock_control_out [[[$block findBTerm pclk] getNet] getName]]] {
-  clock_tree_synthesis -clk_nets $nets -buf_list $clock_buffers -max_skew $control_max_skew \
-    -max_slew $clock_max_slew
+  build_clock_tree $control_max_skew $clock_max_slew -clk_nets $nets -buf_list $clock_buffers
 }
 
 # BALANCE
@@ -249,8 +248,8 @@ foreach bterm [$block getBTerms] {
   if {[string match dr_phase* [$bterm getName]]} {
     [$bterm getNet] setDoNotTouch 0
     set label [string map {[ _ ] {}} [$bterm getName]]
-    set inst [insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -buffer_name port_$label \
-      -net_name port_${label}_net]
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
+      -buffer_name port_$label -net_name port_${label}_net]]
     $inst setDoNotTouch 1
   }
 }

@@ -19,7 +19,7 @@ write_verilog -remove_cells [concat TAPCELL* $fillers] $::env(FLOW_OUTPUT).v
 source flow/common/save.tcl
 
 # CHECKS
-detailed_route -check_only -output_drc $reports/final_drc.rpt -verbose 0
+report_route_violations $reports/final_drc.rpt
 set file [open $reports/final_drc.rpt]
 puts "Router violations: [regexp -all {violation type} [read $file]]"
 close $file

@@ -34,14 +34,14 @@ if {![info exists ::env(FLOW_TREE_BUILT)]} {
   }
 }
 foreach net $neighbour_nets {
-  set_net_routing -layers $pin_layer_ew [$net getName]
+  route_net_on_layers [$net getName] $pin_layer_ew
 }
 
 # TRUNK
 # The top tree's trunk runs on M6 and M7 above the tiles; the routing layers of a net are not kept in the database.
 foreach net [[ord::get_db_block] getNets] {
   if {[regexp {^clock_(root|l[123]_\d+|control_tap)_out$} [$net getName]]} {
-    set_net_routing -layers $trunk_layers [$net getName]
+    route_net_on_layers [$net getName] $trunk_layers
   }
 }
 
@@ -96,8 +96,8 @@ proc repair_output_hold {cell margin} {
         puts "Output hold: [get_full_name $port] keeps its hold miss, which setup has no room to mend"
         break
       }
-      lappend cells [insert_buffer -buffer_cell $cell -net [$first getName] -buffer_name output_hold \
-        -net_name output_hold]
+      lappend cells [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$first getName] \
+        -buffer_name output_hold -net_name output_hold]]
       lappend changed $port
     }
   }

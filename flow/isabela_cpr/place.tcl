@@ -18,8 +18,8 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
   if {[$bterm getName] in {clk_dsp pclk}} continue
   set label [string map {[ _ ] {}} [$bterm getName]]
-  set inst [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_$label \
-    -net_name port_${label}_net]
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name port_$label -net_name port_${label}_net]]
   $inst setDoNotTouch 1
   incr buffered
 }
@@ -58,8 +58,8 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set location [list -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] $band]]
   }
-  set inst [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_$label \
-    -net_name port_${label}_net {*}$location]
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name port_$label -net_name port_${label}_net {*}$location]]
   $inst setDoNotTouch 1
   incr buffered
 }

@@ -3,7 +3,7 @@
 source flow/isabela_cpr/setup.tcl
 source flow/isabela_cpr/settings.tcl
 set block [ord::get_db_block]
-set corner [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+set corner [lindex [corner_names] 0]
 set reports $::env(FLOW_REPORTS)/final_$::env(FLOW_CORNERS)
 
 # CLOCK

@@ -31,8 +31,8 @@ foreach corner $corners {
 
 # DETAILED ROUTE
 # The nets between neighbouring tiles go first, straight across their channels.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt \
-  -first_nets [lmap net $neighbour_nets { $net getName }] -verbose 1
+detailed_route_nets_first [lmap net $neighbour_nets { $net getName }] -bottom_routing_layer M2 \
+  -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
 
 # OUTPUT HOLD ON THE ROUTE
 # The estimates put the hold of dr_* at the fast corner up to some 20 ps off, so it is checked again on the

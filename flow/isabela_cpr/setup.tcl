@@ -1,3 +1,7 @@
+# TOOL COMMANDS
+# Procs around the place-and-route tool's own commands, which OpenROAD lacks.
+source $::env(FLOW_TOOL_COMMANDS)
+
 # LIBRARIES
 # One corner is read unnamed; several become named corners, the first of them for setup. The tile is timed by its
 # view of the same corner.

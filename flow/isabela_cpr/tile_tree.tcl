@@ -3,9 +3,9 @@
 source flow/common/setup.tcl
 
 set_propagated_clock [all_clocks]
-clock_tree_synthesis -max_skew 30
+build_clock_tree 30 ""
 estimate_parasitics -placement
-report_clock_latency -clock clk_dsp
-report_clock_skew -clock clk_dsp
+report_clock_latency -clocks clk_dsp
+report_clock_skew -clocks clk_dsp
 
 source flow/common/save.tcl

@@ -26,5 +26,5 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-report_clock_latency -clock clk_dsp
+report_clock_latency -clocks clk_dsp
 write_timing_model -library_name cpr_tile_$corner -cell_name cpr_tile $::env(FLOW_OUTPUT)

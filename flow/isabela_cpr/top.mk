@@ -45,7 +45,7 @@ $(TOP)/synth/isabela_cpr.v: $(TOP_STAMPS)/synth.sha1
 # Stages up to placement time setup at SS alone. From the clock tree on, setup is repaired at SS and hold at FF,
 # both loaded.
 TOP_COMMON := flow/isabela_cpr/setup.tcl flow/isabela_cpr/settings.tcl flow/isabela_cpr/nets.tcl \
-  flow/isabela_cpr/clock_report.tcl flow/common/save.tcl tools/pnr_settings.tcl $(TOP_SDC)
+  flow/isabela_cpr/clock_report.tcl flow/common/save.tcl tools/pnr_commands.tcl tools/pnr_settings.tcl $(TOP_SDC)
 TOP_ENV = FLOW_DESIGN=isabela_cpr FLOW_VT='$(VT)' FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LEFS='$(TOP_TILE_LEF)' \
   FLOW_TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_REPORTS=$(TOP)/reports
 TOP_TWO_CORNERS := FLOW_CORNERS="SS FF"
