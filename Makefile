@@ -1,10 +1,10 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
+.PHONY: all views ci ci-top-function ci-tile signoff pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
   tile-abstract tile-equivalence tile-early tile-clean FORCE
 
-all: tile-final tile-views tile-equivalence tile-early
+all: tile-final tile-views tile-equivalence tile-early top-final views
 
 # TILE
 TILE := build/cpr_tile

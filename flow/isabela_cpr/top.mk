@@ -151,6 +151,120 @@ $(TOP)/early.log: $(TOP_STAMPS)/early.sha1
 	  status=$$?; tail -1 $(TOP)/early.out; exit $$status
 	cp $(TOP)/early.out $@
 
+# VIEWS
+# The top's abstract, and its Liberty view and SPEF at each corner. Each view is written in a session with its own
+# corner alone and the tiles' final views of that corner, from constraints without the driving cells, like the
+# tile's.
+.PHONY: top-views top-abstract check-views views-clean
+
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_SDC := $(TOP_VIEWS)/isabela_cpr.sdc
+
+top-views: $(TOP)/abstract/isabela_cpr.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/isabela_cpr_$(corner).lib)
+top-abstract: $(TOP)/abstract/isabela_cpr.lef
+
+$(TOP_STAMPS)/abstract.sha1: $(TOP)/final.odb flow/isabela_cpr/abstract.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(VT))
+
+$(TOP)/abstract/isabela_cpr.lef: $(TOP_STAMPS)/abstract.sha1
+	mkdir -p $(TOP)/abstract
+	$(TOP_ENV) FLOW_INPUT=$(TOP)/final.odb FLOW_OUTPUT=$@ \
+	  $(call place_and_route,flow/isabela_cpr/abstract.tcl,$(TOP)/logs/abstract.log)
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# $(call top_view,CORNER); the corner's SPEF comes out of the same session as its Liberty view, and so does the
+# tile's.
+define top_view
+$(TOP_STAMPS)/view_$(1).sha1: $(TOP)/final.odb $(TOP_VIEW_SDC) $(VIEWS)/cpr_tile_$(1).lib flow/isabela_cpr/view.tcl \
+  $(TOP_COMMON) FORCE
+	$$(call stamp,$$(VT))
+
+$(TOP_VIEWS)/isabela_cpr_$(1).lib: $(TOP_STAMPS)/view_$(1).sha1
+	$$(TOP_ENV) FLOW_TILE_VIEWS=$(VIEWS) FLOW_SDC=$(TOP_VIEW_SDC) FLOW_CORNERS=$(1) FLOW_TREE_BUILT=1 \
+	  FLOW_SPEF=$(TOP)/final.spef FLOW_INPUT=$(TOP)/final.odb FLOW_OUTPUT=$(TOP_VIEWS)/isabela_cpr_$(1) \
+	  $$(call place_and_route,flow/isabela_cpr/view.tcl,$(TOP)/logs/view_$(1).log)
+
+$(TOP_VIEWS)/isabela_cpr_$(1).spef: $(TOP_VIEWS)/isabela_cpr_$(1).lib ;
+$(VIEWS)/cpr_tile_$(1).spef: $(VIEWS)/cpr_tile_$(1).lib ;
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+
+# The final netlists are written by the final stage of each level.
+$(TILE)/final.v: $(TILE)/final.odb ;
+$(TOP)/final.v: $(TOP)/final.odb ;
+
+# HAND-OFF
+# Both levels' views are copied into one folder, which also gets a list of them.
+HANDOFF := build/views
+HANDOFF_FILES :=
+
+# $(call handoff,FILE,SOURCE,LEVEL,KIND[,CORNER]); $(call handoff_view,LEVEL,CORNER,EXTENSION,KIND) for a file of
+# the level's views folder.
+define handoff
+HANDOFF_FILES += $(1):$(3):$(4):$(or $(5),-)
+
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $(HANDOFF)
+	cp $$< $$@
+endef
+handoff_view = $(call handoff,$(1)_$(2).$(3),build/$(1)/views/$(1)_$(2).$(3),$(1),$(4),$(2))
+
+$(foreach level,cpr_tile isabela_cpr,\
+  $(eval $(call handoff,$(level).gds,build/$(level)/final.gds,$(level),gds)) \
+  $(eval $(call handoff,$(level).lef,build/$(level)/abstract/$(level).lef,$(level),lef)) \
+  $(eval $(call handoff,$(level).v,build/$(level)/final.v,$(level),netlist)) \
+  $(foreach mode,func shift,\
+    $(eval $(call handoff,$(level).$(mode).sdc,constraints/$(level).$(mode).sdc,$(level),sdc-$(mode)))) \
+  $(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call handoff_view,$(level),$(corner),lib,liberty)) \
+    $(eval $(call handoff_view,$(level),$(corner),spef,spef))))
+
+views: $(HANDOFF)/contents.txt
+
+$(HANDOFF)/contents.txt: $(foreach file,$(HANDOFF_FILES),$(HANDOFF)/$(firstword $(subst :, ,$(file))))
+	{ printf '%-22s %-12s %-10s %-6s %s\n' file level kind corner bytes; \
+	  for entry in $(HANDOFF_FILES); do \
+	    echo $$entry | { IFS=: read file level kind corner; \
+	      printf '%-22s %-12s %-10s %-6s %s\n' $$file $$level $$kind $$corner $$(stat -c %s $(HANDOFF)/$$file); }; \
+	  done; } > $@
+	cat $@
+
+# VIEW CHECK
+# Each hand-off view is read back once: the abstracts and Liberty views of both levels by timing a chip around the
+# block, one corner a session, the netlists by linking them with their SPEF, and the list, layouts and netlists
+# against the abstracts. An error, a missing file, a report that does not read or a warning other than the kit's
+# own (STA-1212) fails it. CHECKED_VIEWS names another folder of views to check.
+CHECKED_VIEWS ?= $(HANDOFF)
+VIEW_CHECK := build/check_views
+VIEW_CHECK_ENV = VIEWS_FOLDER=$(CHECKED_VIEWS) VIEWS_VT='$(LAYOUT_VT)'
+
+# $(call view_session,SCRIPT,LOG,SETTINGS) runs one timing session of the check and prints what it found.
+view_session = $(VIEW_CHECK_ENV) $(3) $(OPENROAD) -no_init -no_splash -threads 4 -exit $(1) > $(2) 2>&1 \
+  || status=1; grep -v '^\[INFO\|STA-1212' $(2); ! grep -v 'STA-1212' $(2) | grep -q '^\[WARNING\|^\[ERROR' || status=1
+
+check-views:
+	rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call view_session,tests/cases/views/check_timing.tcl,$(VIEW_CHECK)/timing_$$corner.log,VIEWS_CORNER=$$corner \
+	    VIEWS_RESULT=$(VIEW_CHECK)/timing_$$corner.txt); \
+	done; \
+	for level in cpr_tile isabela_cpr; do \
+	  $(call view_session,tests/cases/views/check_netlist.tcl,$(VIEW_CHECK)/netlist_$$level.log,VIEWS_LEVEL=$$level); \
+	done; \
+	$(VIEW_CHECK_ENV) VIEWS_RESULTS=$(VIEW_CHECK) python3 tests/cases/views/check_views.py > $(VIEW_CHECK)/views.log 2>&1 \
+	  || status=1; \
+	cat $(VIEW_CHECK)/views.log; \
+	if [ $$status -ne 0 ]; then echo "check-views: FAILED, logs in $(VIEW_CHECK)"; exit 1; fi
+	@echo "check-views: passed"
+
+views-clean:
+	rm -rf $(HANDOFF) $(TOP)/abstract $(TOP_VIEWS) $(VIEW_CHECK)
+
 top-clean:
 	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/checks $(TOP)/tile_views $(TOP)/[0-9]_* \
 	  $(TOP)/final.* $(TOP)/early.*
