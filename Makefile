@@ -176,6 +176,8 @@ tile-clean:
 FORCE:
 
 -include flow/isabela_cpr/top.mk
+include flow/isabela_cpr/bumps.mk
+include tb/bench.mk
 
 # PROJECT CHECKS
 include signoff/scripts/checks.mk

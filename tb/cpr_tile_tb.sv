@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module cpr_tile_tb;
+module cpr_tile_tb #(
+  parameter int BLOCK_SYMBOLS = 4     // of the models; the tile takes the default of its RTL
+);
 
   // CONSTANTS
   localparam int SYMBOLS = 128;
@@ -41,7 +43,7 @@ module cpr_tile_tb;
   wire array_pclk = pclk & !solo;
   wire solo_clk = clk_dsp & solo;
 
-  isabela_cpr_model model (
+  isabela_cpr_model #(.BLOCK_SYMBOLS (BLOCK_SYMBOLS)) model (
     .clk_dsp       (array_clk),
     .rst_dsp_n     (rst_dsp_n),
     .pclk          (array_pclk),
@@ -95,7 +97,7 @@ module cpr_tile_tb;
   logic [15:0]  solo_frame;
   logic         solo_defined;
 
-  cpr_tile_model solo_tile (
+  cpr_tile_model #(.BLOCK_SYMBOLS (BLOCK_SYMBOLS)) solo_tile (
     .clk_dsp           (solo_clk),
     .sym_data          (solo_sym_data),
     .phase_data        (solo_phase_data),
@@ -602,6 +604,9 @@ module cpr_tile_tb;
     return {block_sum(bound), block_sum(bound), block_sum(bound), block_sum(bound)};
   endfunction
 
+  // At eight symbols a block the payload has 56 bits, and the tile has no wires above them.
+  localparam logic [91:0] PAYLOAD_BITS = {92{1'b1}} >> (BLOCK_SYMBOLS == 8 ? 36 : 0);
+
   function automatic logic [91:0] tap_payload();
     return {12'(solo_bits()), four_sums(), four_sums()};
   endfunction
@@ -661,10 +666,10 @@ module cpr_tile_tb;
     // data, taps and chain
     for (int w = 0; w < 4; w++)
       solo_sym_data[64 * w +: 64] = solo_bits();
-    solo_eb_t0_in = tap_payload();
-    solo_wb_t0_in = tap_payload();
-    solo_eb_t1_in = {28'(solo_bits()), solo_bits()};
-    solo_wb_t1_in = {28'(solo_bits()), solo_bits()};
+    solo_eb_t0_in = tap_payload() & PAYLOAD_BITS;
+    solo_wb_t0_in = tap_payload() & PAYLOAD_BITS;
+    solo_eb_t1_in = {28'(solo_bits()), solo_bits()} & PAYLOAD_BITS;
+    solo_wb_t1_in = {28'(solo_bits()), solo_bits()} & PAYLOAD_BITS;
     solo_st_in = 32'(solo_bits());
 
     // Acceptance of the frame on sym_data, which vb_in[15] carries one cycle later in slots 0 to 7 and two

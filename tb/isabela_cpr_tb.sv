@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module isabela_cpr_tb;
+module isabela_cpr_tb #(
+  parameter int BLOCK_SYMBOLS = 4     // of the model and the phase checks; the tiles take the default of their RTL
+);
 
   // CONSTANTS
   localparam int SYMBOLS = 128;
@@ -86,7 +88,7 @@ module isabela_cpr_tb;
     .scan_out    (dut_scan_out)
   );
 
-  isabela_cpr_model model (
+  isabela_cpr_model #(.BLOCK_SYMBOLS (BLOCK_SYMBOLS)) model (
     .clk_dsp       (clk_dsp),
     .rst_dsp_n     (rst_dsp_n),
     .pclk          (pclk),
@@ -556,6 +558,24 @@ module isabela_cpr_tb;
     return value - modulus * $floor(value / modulus + 0.5);
   endfunction
 
+  // A tile puts its 8 / BLOCK_SYMBOLS estimates in the low bits of its 24. Each is judged against the mean carrier
+  // of the four-symbol blocks that it spans.
+  localparam int TILE_ESTIMATES = 8 / BLOCK_SYMBOLS;
+  localparam int ESTIMATES = 16 * TILE_ESTIMATES;
+  localparam int SPAN = BLOCK_SYMBOLS / 4;
+
+  function automatic logic [11:0] estimate(input logic [383:0] phase, input int k);
+    return phase[24 * (k / TILE_ESTIMATES) + 12 * (k % TILE_ESTIMATES) +: 12];
+  endfunction
+
+  function automatic real carrier_of(input int h, input int k);
+    real sum;
+    sum = 0.0;
+    for (int j = 0; j < SPAN; j++)
+      sum += hist_phase[h][SPAN * k + j];
+    return sum / SPAN;
+  endfunction
+
   function automatic void track(input int n, input int h, input logic [383:0] phase);
     real modulus;
     real difference [BLOCKS];
@@ -568,13 +588,13 @@ module isabela_cpr_tb;
     int  worst;
 
     modulus = track_full_turn ? 1.0 : 0.25;
-    for (int b = 0; b < BLOCKS; b++)
-      difference[b] = real'(phase[12 * b +: 12]) / 4096.0 - hist_phase[h][b];
+    for (int b = 0; b < ESTIMATES; b++)
+      difference[b] = real'(estimate(phase, b)) / 4096.0 - carrier_of(h, b);
 
     if (needs_base[n] || hist_rebase[h]) begin
       sum_sine = 0.0;
       sum_cosine = 0.0;
-      for (int b = 0; b < BLOCKS; b++) begin
+      for (int b = 0; b < ESTIMATES; b++) begin
         sum_sine += $sin(TWO_PI * difference[b] / modulus);
         sum_cosine += $cos(TWO_PI * difference[b] / modulus);
       end
@@ -589,7 +609,7 @@ module isabela_cpr_tb;
 
     squares = 0.0;
     worst = -1;
-    for (int b = 0; b < BLOCKS; b++) begin
+    for (int b = 0; b < ESTIMATES; b++) begin
       error = wrap(difference[b] - base_offset[n], modulus);
       squares += error * error;
       if (magnitude(error) > worst_block[n])
@@ -597,12 +617,12 @@ module isabela_cpr_tb;
       if (magnitude(error) > BLOCK_LIMIT && worst < 0)
         worst = b;
     end
-    rms = $sqrt(squares / BLOCKS);
+    rms = $sqrt(squares / ESTIMATES);
     if (rms > worst_frame[n])
       worst_frame[n] = rms;
     if (worst >= 0)
       report_error($sformatf("%s phase of block %0d, frame %0d: 0x%03h against carrier %0.4f turn, error %0.4f turn",
-                             stream_name[n], worst, hist_frame[h], phase[12 * worst +: 12], hist_phase[h][worst],
+                             stream_name[n], worst, hist_frame[h], estimate(phase, worst), carrier_of(h, worst),
                              wrap(difference[worst] - base_offset[n], modulus)));
     else if (rms > FRAME_LIMIT)
       report_error($sformatf("%s phase error of frame %0d is %0.4f turn rms", stream_name[n], hist_frame[h], rms));
