@@ -181,6 +181,7 @@ include tb/bench.mk
 
 # PROJECT CHECKS
 include signoff/scripts/checks.mk
+include signoff/scripts/power.mk
 
 # PIN ORDER
 # The order of the datapath pins for the equalizer and derotator owners, from the placed top level.
