@@ -72,10 +72,11 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Bumps of 16 um stand over the M9 straps in two rows, at a quarter and three quarters of the height, so that each
-# rail has one on every one of its straps in both rows. Each bump feeds its strap at five points along it.
 [power]
 mode = "func"
+# BUMPS: written by flow/isabela_cpr/bumps.py from the M9 straps of the layout (make bumps)
+# A bump of 16 um stands over every M9 strap of each rail in two rows, at a quarter and three quarters
+# of the height, and feeds its strap at 5 points 4 um apart under the pad.
 sources.VDD = [
   ["M9", 10.8, 28.72], ["M9", 10.8, 32.72], ["M9", 10.8, 36.72], ["M9", 10.8, 40.72], ["M9", 10.8, 44.72], ["M9", 10.8, 102.16],
   ["M9", 10.8, 106.16], ["M9", 10.8, 110.16], ["M9", 10.8, 114.16], ["M9", 10.8, 118.16], ["M9", 54, 28.72], ["M9", 54, 32.72],
@@ -156,3 +157,4 @@ sources.VSS = [
   ["M9", 920.6, 28.72], ["M9", 920.6, 32.72], ["M9", 920.6, 36.72], ["M9", 920.6, 40.72], ["M9", 920.6, 44.72], ["M9", 920.6, 102.16],
   ["M9", 920.6, 106.16], ["M9", 920.6, 110.16], ["M9", 920.6, 114.16], ["M9", 920.6, 118.16],
 ]
+# END OF BUMPS
