@@ -184,7 +184,7 @@ include signoff/scripts/checks.mk
 include signoff/scripts/power.mk
 
 # PIN ORDER
-# The order of the datapath pins for the equalizer and derotator owners, from the placed top level.
+# The order of the datapath pins for the equalizer and derotator owners, from the routed top level.
 pin-order: doc/pin_order.csv
 
 doc/pin_order.csv: $(TOP)/5_place.def flow/isabela_cpr/pin_order.py
