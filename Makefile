@@ -187,7 +187,7 @@ include signoff/scripts/power.mk
 # The order of the datapath pins for the equalizer and derotator owners, from the routed top level.
 pin-order: doc/pin_order.csv
 
-doc/pin_order.csv: $(TOP)/5_place.def flow/isabela_cpr/pin_order.py
+doc/pin_order.csv: $(TOP)/final.def flow/isabela_cpr/pin_order.py
 	python3 flow/isabela_cpr/pin_order.py $< $@
 
 # PICTURES
@@ -218,21 +218,31 @@ $(TILE)/equivalence/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v 
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# The test command. It runs the lock, design, bench and coverage checks at both levels with the tile's mutants, the
-# tile through placement with its floorplan and scan targets and its equivalence to the RTL, and the early sign-off
-# of both levels: the tile on its placed layout and the top on its synthesized netlist, timed with the tile's own
-# views. The top's mutants take about 19 minutes and run with make signoff.
+# The test command. Two chains run side by side with their threads pinned: the top's lock, design, bench, coverage
+# and mutant checks, and the tile's, followed by the tile flow through placement with its floorplan and scan check,
+# equivalence of the placed tile with the RTL, and the early sign-off of both levels (the tile on its placed layout,
+# the top on its synthesized netlist, timed with the tile's own views).
 SIGNOFF ?= signoff
 CI := build/ci
+CI_TOP_THREADS ?= 8
+CI_TILE_THREADS ?= 6
 
 ci:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tile
-	$(SIGNOFF) run signoff/isabela_cpr.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI)/top
-	$(MAKE) tile-place check-outline tile-equivalence-placed
-	$(SIGNOFF) run signoff/cpr_tile.toml --early $(TILE)/5_place.def -j $(THREADS) --out $(CI)/tile_early
-	$(MAKE) tile-views top-synth
-	$(SIGNOFF) run signoff/isabela_cpr.toml --early $(TOP)/synth/isabela_cpr.v -j $(THREADS) --out $(CI)/top_early
+	$(MAKE) -j2 --output-sync=target ci-top-function ci-tile
+
+ci-top-function:
+	$(SIGNOFF) run signoff/isabela_cpr.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_THREADS) \
+	  --out $(CI)/top
+
+ci-tile:
+	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_TILE_THREADS) \
+	  --out $(CI)/tile
+	$(MAKE) THREADS=$(CI_TILE_THREADS) tile-place check-outline tile-equivalence-placed
+	$(SIGNOFF) run signoff/cpr_tile.toml --early $(TILE)/5_place.def -j $(CI_TILE_THREADS) --out $(CI)/tile_early
+	$(MAKE) THREADS=$(CI_TILE_THREADS) tile-views top-synth
+	$(SIGNOFF) run signoff/isabela_cpr.toml --early $(TOP)/synth/isabela_cpr.v -j $(CI_TILE_THREADS) \
+	  --out $(CI)/top_early
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks.
@@ -240,5 +250,9 @@ signoff: all top-final
 	status=0; \
 	$(SIGNOFF) run signoff/cpr_tile.toml --record -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/isabela_cpr.toml --record -j $(THREADS) || status=1; \
-	$(MAKE) -k checks top-checks || status=1; \
+	$(MAKE) -k checks top-checks check-views check-power || status=1; \
 	exit $$status
+
+# BAD INPUTS
+# Each of the project's own checks, run once on an input made bad on purpose (make bad-inputs).
+include tests/cases/bad_inputs.mk

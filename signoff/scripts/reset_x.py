@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import pathlib
 import re
+import signal
 import subprocess
 import sys
 
@@ -145,9 +147,12 @@ module reset_x_tb;
     released = 1'b1;
     fork
       begin
-        wait (dut.u_control.tiles_running === 1'b1);
+        // Bounded, so that tiles held in reset end the run with the verdict instead of hanging it.
+        for (int cycle = 0; cycle < 2000 && dut.u_control.tiles_running !== 1'b1; cycle++) begin
+          @(posedge clk_dsp);
+        end
         @(negedge clk_dsp);
-        running = 1'b1;
+        running = dut.u_control.tiles_running === 1'b1;
       end
       begin
         repeat (4) @(posedge pclk);
@@ -179,6 +184,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, metavar="COMMAND")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY")
+    parser.add_argument("--timeout", type=int, default=600, metavar="SECONDS")
     args = parser.parse_args()
     if not args.simulate.strip():
         fail("no simulator command")
@@ -231,7 +237,12 @@ def main():
                                    [models, *files, bench]) + "\n")
     log = folder / "sim.log"
     log.unlink(missing_ok=True)
-    status = subprocess.run(args.simulate, shell=True).returncode
+    run = subprocess.Popen(args.simulate, shell=True, start_new_session=True)
+    try:
+        status = run.wait(timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(run.pid, signal.SIGKILL)
+        fail(f"the simulation did not finish within {args.timeout} s, see {log}")
     if not log.is_file():
         fail(f"the simulation wrote no {log}")
     output = log.read_text()
