@@ -52,6 +52,22 @@ if {$flat(block) ne ""} {
 }
 
 # PARASITICS
+# Drivers that the parasitics miss, as a dictionary from pin name to "none" or "part".
+proc unannotated {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set drivers {}
+  set kind none
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated} $name -> part]} {
+      set kind [expr {$part eq "" ? "none" : "part"}]
+    } elseif {$name ne ""} {
+      dict set drivers $name $kind
+    }
+  }
+  return $drivers
+}
+
 # The port budgets of the constraints take the clock arrivals that the parasitics give, and a load that the
 # constraints set is timed wrongly until the parasitics are read again, so they are read before and after.
 proc read_parasitics {} {
@@ -60,6 +76,14 @@ proc read_parasitics {} {
     read_spef -path $instance $::flat(block_spef)
   }
 }
+
+# A net that enters a tile is joined to the tile's parasitics at the tile's pin, and its driver counts as annotated
+# when either part is there. The drivers of the top are therefore also taken with the top's parasitics alone.
+read_spef $::env(TIMING_SPEF)
+set flat(top_unannotated) [dict filter [unannotated] script {name kind} {
+  expr {$kind eq "none" && [lindex [split $name /] 0] ni $flat(instances)}
+}]
+
 read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
@@ -67,7 +91,55 @@ set_propagated_clock [all_clocks]
 read_parasitics
 puts "flat_timing: $flat(top), $flat(mode) at $flat(corner),\
   [llength $flat(instances)] instances of [expr {$flat(block) eq {} ? {no block} : $flat(block)}]"
-report_parasitic_annotation
+
+# ANNOTATION
+# A driver that the parasitics miss is timed without its wire. On the good layouts every such driver has no load (the
+# spare carry and sum outputs of the adders and two spare input buffers of the top), so a driver with a load must be
+# annotated, and a driver on a clock network in any case.
+set flat(faults) {}
+set unloaded {}
+set loaded {}
+set clocked {}
+set partial {}
+dict for {name kind} [dict merge [unannotated] $flat(top_unannotated)] {
+  set pin [sta::find_pin $name]
+  if {$pin in {"" NULL}} {
+    fail "the annotation report names $name, which is not a pin"
+  }
+  if {[llength [get_property $pin clocks]]} {
+    lappend clocked $name
+    continue
+  }
+  if {$kind eq "part"} {
+    lappend partial $name
+    continue
+  }
+  set connected {}
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    set connected [lmap object [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+      get_full_name $object
+    }]
+  }
+  if {[llength [lsearch -all -inline -not -exact $connected $name]]} {
+    lappend loaded $name
+  } else {
+    lappend unloaded $name
+  }
+}
+puts "flat_timing: parasitics miss [llength $unloaded] drivers with no load, [llength $loaded] with loads,\
+  [llength $clocked] on clocks and [llength $partial] in part"
+foreach group {clocked loaded partial} message {
+  "clock drivers lack parasitics"
+  "drivers with loads lack parasitics"
+  "drivers have parasitics that miss loads"
+} {
+  set names [lsort -dictionary [set $group]]
+  if {[llength $names]} {
+    set shown [join [lrange $names 0 2] ", "]
+    lappend flat(faults) "[llength $names] $message ($shown[expr {[llength $names] > 3 ? ", ..." : ""}])"
+  }
+}
 
 # SLACK
 proc figure {args} {
@@ -75,7 +147,6 @@ proc figure {args} {
   lindex $text end
 }
 
-set flat(faults) {}
 set flat(checked) [expr {$flat(corner) eq "SS" ? {max} : {max min}}]
 foreach side {max min} kind {setup hold} {
   set worst [figure report_worst_slack -$side]
