@@ -119,42 +119,42 @@ sources.VDD = [
   ["M9", 961.2, 114.16], ["M9", 961.2, 118.16],
 ]
 sources.VSS = [
-  ["M9", 13.4, 28.72], ["M9", 13.4, 32.72], ["M9", 13.4, 36.72], ["M9", 13.4, 40.72], ["M9", 13.4, 44.72], ["M9", 13.4, 102.16],
-  ["M9", 13.4, 106.16], ["M9", 13.4, 110.16], ["M9", 13.4, 114.16], ["M9", 13.4, 118.16], ["M9", 56.6, 28.72], ["M9", 56.6, 32.72],
-  ["M9", 56.6, 36.72], ["M9", 56.6, 40.72], ["M9", 56.6, 44.72], ["M9", 56.6, 102.16], ["M9", 56.6, 106.16], ["M9", 56.6, 110.16],
-  ["M9", 56.6, 114.16], ["M9", 56.6, 118.16], ["M9", 99.8, 28.72], ["M9", 99.8, 32.72], ["M9", 99.8, 36.72], ["M9", 99.8, 40.72],
-  ["M9", 99.8, 44.72], ["M9", 99.8, 102.16], ["M9", 99.8, 106.16], ["M9", 99.8, 110.16], ["M9", 99.8, 114.16], ["M9", 99.8, 118.16],
-  ["M9", 143, 28.72], ["M9", 143, 32.72], ["M9", 143, 36.72], ["M9", 143, 40.72], ["M9", 143, 44.72], ["M9", 143, 102.16],
-  ["M9", 143, 106.16], ["M9", 143, 110.16], ["M9", 143, 114.16], ["M9", 143, 118.16], ["M9", 186.2, 28.72], ["M9", 186.2, 32.72],
-  ["M9", 186.2, 36.72], ["M9", 186.2, 40.72], ["M9", 186.2, 44.72], ["M9", 186.2, 102.16], ["M9", 186.2, 106.16], ["M9", 186.2, 110.16],
-  ["M9", 186.2, 114.16], ["M9", 186.2, 118.16], ["M9", 229.4, 28.72], ["M9", 229.4, 32.72], ["M9", 229.4, 36.72], ["M9", 229.4, 40.72],
-  ["M9", 229.4, 44.72], ["M9", 229.4, 102.16], ["M9", 229.4, 106.16], ["M9", 229.4, 110.16], ["M9", 229.4, 114.16], ["M9", 229.4, 118.16],
-  ["M9", 272.6, 28.72], ["M9", 272.6, 32.72], ["M9", 272.6, 36.72], ["M9", 272.6, 40.72], ["M9", 272.6, 44.72], ["M9", 272.6, 102.16],
-  ["M9", 272.6, 106.16], ["M9", 272.6, 110.16], ["M9", 272.6, 114.16], ["M9", 272.6, 118.16], ["M9", 315.8, 28.72], ["M9", 315.8, 32.72],
-  ["M9", 315.8, 36.72], ["M9", 315.8, 40.72], ["M9", 315.8, 44.72], ["M9", 315.8, 102.16], ["M9", 315.8, 106.16], ["M9", 315.8, 110.16],
-  ["M9", 315.8, 114.16], ["M9", 315.8, 118.16], ["M9", 359, 28.72], ["M9", 359, 32.72], ["M9", 359, 36.72], ["M9", 359, 40.72],
-  ["M9", 359, 44.72], ["M9", 359, 102.16], ["M9", 359, 106.16], ["M9", 359, 110.16], ["M9", 359, 114.16], ["M9", 359, 118.16],
-  ["M9", 402.2, 28.72], ["M9", 402.2, 32.72], ["M9", 402.2, 36.72], ["M9", 402.2, 40.72], ["M9", 402.2, 44.72], ["M9", 402.2, 102.16],
-  ["M9", 402.2, 106.16], ["M9", 402.2, 110.16], ["M9", 402.2, 114.16], ["M9", 402.2, 118.16], ["M9", 445.4, 28.72], ["M9", 445.4, 32.72],
-  ["M9", 445.4, 36.72], ["M9", 445.4, 40.72], ["M9", 445.4, 44.72], ["M9", 445.4, 102.16], ["M9", 445.4, 106.16], ["M9", 445.4, 110.16],
-  ["M9", 445.4, 114.16], ["M9", 445.4, 118.16], ["M9", 488.6, 28.72], ["M9", 488.6, 32.72], ["M9", 488.6, 36.72], ["M9", 488.6, 40.72],
-  ["M9", 488.6, 44.72], ["M9", 488.6, 102.16], ["M9", 488.6, 106.16], ["M9", 488.6, 110.16], ["M9", 488.6, 114.16], ["M9", 488.6, 118.16],
-  ["M9", 531.8, 28.72], ["M9", 531.8, 32.72], ["M9", 531.8, 36.72], ["M9", 531.8, 40.72], ["M9", 531.8, 44.72], ["M9", 531.8, 102.16],
-  ["M9", 531.8, 106.16], ["M9", 531.8, 110.16], ["M9", 531.8, 114.16], ["M9", 531.8, 118.16], ["M9", 575, 28.72], ["M9", 575, 32.72],
-  ["M9", 575, 36.72], ["M9", 575, 40.72], ["M9", 575, 44.72], ["M9", 575, 102.16], ["M9", 575, 106.16], ["M9", 575, 110.16],
-  ["M9", 575, 114.16], ["M9", 575, 118.16], ["M9", 618.2, 28.72], ["M9", 618.2, 32.72], ["M9", 618.2, 36.72], ["M9", 618.2, 40.72],
-  ["M9", 618.2, 44.72], ["M9", 618.2, 102.16], ["M9", 618.2, 106.16], ["M9", 618.2, 110.16], ["M9", 618.2, 114.16], ["M9", 618.2, 118.16],
-  ["M9", 661.4, 28.72], ["M9", 661.4, 32.72], ["M9", 661.4, 36.72], ["M9", 661.4, 40.72], ["M9", 661.4, 44.72], ["M9", 661.4, 102.16],
-  ["M9", 661.4, 106.16], ["M9", 661.4, 110.16], ["M9", 661.4, 114.16], ["M9", 661.4, 118.16], ["M9", 704.6, 28.72], ["M9", 704.6, 32.72],
-  ["M9", 704.6, 36.72], ["M9", 704.6, 40.72], ["M9", 704.6, 44.72], ["M9", 704.6, 102.16], ["M9", 704.6, 106.16], ["M9", 704.6, 110.16],
-  ["M9", 704.6, 114.16], ["M9", 704.6, 118.16], ["M9", 747.8, 28.72], ["M9", 747.8, 32.72], ["M9", 747.8, 36.72], ["M9", 747.8, 40.72],
-  ["M9", 747.8, 44.72], ["M9", 747.8, 102.16], ["M9", 747.8, 106.16], ["M9", 747.8, 110.16], ["M9", 747.8, 114.16], ["M9", 747.8, 118.16],
-  ["M9", 791, 28.72], ["M9", 791, 32.72], ["M9", 791, 36.72], ["M9", 791, 40.72], ["M9", 791, 44.72], ["M9", 791, 102.16],
-  ["M9", 791, 106.16], ["M9", 791, 110.16], ["M9", 791, 114.16], ["M9", 791, 118.16], ["M9", 834.2, 28.72], ["M9", 834.2, 32.72],
-  ["M9", 834.2, 36.72], ["M9", 834.2, 40.72], ["M9", 834.2, 44.72], ["M9", 834.2, 102.16], ["M9", 834.2, 106.16], ["M9", 834.2, 110.16],
-  ["M9", 834.2, 114.16], ["M9", 834.2, 118.16], ["M9", 877.4, 28.72], ["M9", 877.4, 32.72], ["M9", 877.4, 36.72], ["M9", 877.4, 40.72],
-  ["M9", 877.4, 44.72], ["M9", 877.4, 102.16], ["M9", 877.4, 106.16], ["M9", 877.4, 110.16], ["M9", 877.4, 114.16], ["M9", 877.4, 118.16],
-  ["M9", 920.6, 28.72], ["M9", 920.6, 32.72], ["M9", 920.6, 36.72], ["M9", 920.6, 40.72], ["M9", 920.6, 44.72], ["M9", 920.6, 102.16],
-  ["M9", 920.6, 106.16], ["M9", 920.6, 110.16], ["M9", 920.6, 114.16], ["M9", 920.6, 118.16],
+  ["M9", 13.8, 28.72], ["M9", 13.8, 32.72], ["M9", 13.8, 36.72], ["M9", 13.8, 40.72], ["M9", 13.8, 44.72], ["M9", 13.8, 102.16],
+  ["M9", 13.8, 106.16], ["M9", 13.8, 110.16], ["M9", 13.8, 114.16], ["M9", 13.8, 118.16], ["M9", 57, 28.72], ["M9", 57, 32.72],
+  ["M9", 57, 36.72], ["M9", 57, 40.72], ["M9", 57, 44.72], ["M9", 57, 102.16], ["M9", 57, 106.16], ["M9", 57, 110.16],
+  ["M9", 57, 114.16], ["M9", 57, 118.16], ["M9", 100.2, 28.72], ["M9", 100.2, 32.72], ["M9", 100.2, 36.72], ["M9", 100.2, 40.72],
+  ["M9", 100.2, 44.72], ["M9", 100.2, 102.16], ["M9", 100.2, 106.16], ["M9", 100.2, 110.16], ["M9", 100.2, 114.16], ["M9", 100.2, 118.16],
+  ["M9", 143.4, 28.72], ["M9", 143.4, 32.72], ["M9", 143.4, 36.72], ["M9", 143.4, 40.72], ["M9", 143.4, 44.72], ["M9", 143.4, 102.16],
+  ["M9", 143.4, 106.16], ["M9", 143.4, 110.16], ["M9", 143.4, 114.16], ["M9", 143.4, 118.16], ["M9", 186.6, 28.72], ["M9", 186.6, 32.72],
+  ["M9", 186.6, 36.72], ["M9", 186.6, 40.72], ["M9", 186.6, 44.72], ["M9", 186.6, 102.16], ["M9", 186.6, 106.16], ["M9", 186.6, 110.16],
+  ["M9", 186.6, 114.16], ["M9", 186.6, 118.16], ["M9", 229.8, 28.72], ["M9", 229.8, 32.72], ["M9", 229.8, 36.72], ["M9", 229.8, 40.72],
+  ["M9", 229.8, 44.72], ["M9", 229.8, 102.16], ["M9", 229.8, 106.16], ["M9", 229.8, 110.16], ["M9", 229.8, 114.16], ["M9", 229.8, 118.16],
+  ["M9", 273, 28.72], ["M9", 273, 32.72], ["M9", 273, 36.72], ["M9", 273, 40.72], ["M9", 273, 44.72], ["M9", 273, 102.16],
+  ["M9", 273, 106.16], ["M9", 273, 110.16], ["M9", 273, 114.16], ["M9", 273, 118.16], ["M9", 316.2, 28.72], ["M9", 316.2, 32.72],
+  ["M9", 316.2, 36.72], ["M9", 316.2, 40.72], ["M9", 316.2, 44.72], ["M9", 316.2, 102.16], ["M9", 316.2, 106.16], ["M9", 316.2, 110.16],
+  ["M9", 316.2, 114.16], ["M9", 316.2, 118.16], ["M9", 359.4, 28.72], ["M9", 359.4, 32.72], ["M9", 359.4, 36.72], ["M9", 359.4, 40.72],
+  ["M9", 359.4, 44.72], ["M9", 359.4, 102.16], ["M9", 359.4, 106.16], ["M9", 359.4, 110.16], ["M9", 359.4, 114.16], ["M9", 359.4, 118.16],
+  ["M9", 402.6, 28.72], ["M9", 402.6, 32.72], ["M9", 402.6, 36.72], ["M9", 402.6, 40.72], ["M9", 402.6, 44.72], ["M9", 402.6, 102.16],
+  ["M9", 402.6, 106.16], ["M9", 402.6, 110.16], ["M9", 402.6, 114.16], ["M9", 402.6, 118.16], ["M9", 445.8, 28.72], ["M9", 445.8, 32.72],
+  ["M9", 445.8, 36.72], ["M9", 445.8, 40.72], ["M9", 445.8, 44.72], ["M9", 445.8, 102.16], ["M9", 445.8, 106.16], ["M9", 445.8, 110.16],
+  ["M9", 445.8, 114.16], ["M9", 445.8, 118.16], ["M9", 489, 28.72], ["M9", 489, 32.72], ["M9", 489, 36.72], ["M9", 489, 40.72],
+  ["M9", 489, 44.72], ["M9", 489, 102.16], ["M9", 489, 106.16], ["M9", 489, 110.16], ["M9", 489, 114.16], ["M9", 489, 118.16],
+  ["M9", 532.2, 28.72], ["M9", 532.2, 32.72], ["M9", 532.2, 36.72], ["M9", 532.2, 40.72], ["M9", 532.2, 44.72], ["M9", 532.2, 102.16],
+  ["M9", 532.2, 106.16], ["M9", 532.2, 110.16], ["M9", 532.2, 114.16], ["M9", 532.2, 118.16], ["M9", 575.4, 28.72], ["M9", 575.4, 32.72],
+  ["M9", 575.4, 36.72], ["M9", 575.4, 40.72], ["M9", 575.4, 44.72], ["M9", 575.4, 102.16], ["M9", 575.4, 106.16], ["M9", 575.4, 110.16],
+  ["M9", 575.4, 114.16], ["M9", 575.4, 118.16], ["M9", 618.6, 28.72], ["M9", 618.6, 32.72], ["M9", 618.6, 36.72], ["M9", 618.6, 40.72],
+  ["M9", 618.6, 44.72], ["M9", 618.6, 102.16], ["M9", 618.6, 106.16], ["M9", 618.6, 110.16], ["M9", 618.6, 114.16], ["M9", 618.6, 118.16],
+  ["M9", 661.8, 28.72], ["M9", 661.8, 32.72], ["M9", 661.8, 36.72], ["M9", 661.8, 40.72], ["M9", 661.8, 44.72], ["M9", 661.8, 102.16],
+  ["M9", 661.8, 106.16], ["M9", 661.8, 110.16], ["M9", 661.8, 114.16], ["M9", 661.8, 118.16], ["M9", 705, 28.72], ["M9", 705, 32.72],
+  ["M9", 705, 36.72], ["M9", 705, 40.72], ["M9", 705, 44.72], ["M9", 705, 102.16], ["M9", 705, 106.16], ["M9", 705, 110.16],
+  ["M9", 705, 114.16], ["M9", 705, 118.16], ["M9", 748.2, 28.72], ["M9", 748.2, 32.72], ["M9", 748.2, 36.72], ["M9", 748.2, 40.72],
+  ["M9", 748.2, 44.72], ["M9", 748.2, 102.16], ["M9", 748.2, 106.16], ["M9", 748.2, 110.16], ["M9", 748.2, 114.16], ["M9", 748.2, 118.16],
+  ["M9", 791.4, 28.72], ["M9", 791.4, 32.72], ["M9", 791.4, 36.72], ["M9", 791.4, 40.72], ["M9", 791.4, 44.72], ["M9", 791.4, 102.16],
+  ["M9", 791.4, 106.16], ["M9", 791.4, 110.16], ["M9", 791.4, 114.16], ["M9", 791.4, 118.16], ["M9", 834.6, 28.72], ["M9", 834.6, 32.72],
+  ["M9", 834.6, 36.72], ["M9", 834.6, 40.72], ["M9", 834.6, 44.72], ["M9", 834.6, 102.16], ["M9", 834.6, 106.16], ["M9", 834.6, 110.16],
+  ["M9", 834.6, 114.16], ["M9", 834.6, 118.16], ["M9", 877.8, 28.72], ["M9", 877.8, 32.72], ["M9", 877.8, 36.72], ["M9", 877.8, 40.72],
+  ["M9", 877.8, 44.72], ["M9", 877.8, 102.16], ["M9", 877.8, 106.16], ["M9", 877.8, 110.16], ["M9", 877.8, 114.16], ["M9", 877.8, 118.16],
+  ["M9", 921, 28.72], ["M9", 921, 32.72], ["M9", 921, 36.72], ["M9", 921, 40.72], ["M9", 921, 44.72], ["M9", 921, 102.16],
+  ["M9", 921, 106.16], ["M9", 921, 110.16], ["M9", 921, 114.16], ["M9", 921, 118.16],
 ]
 # END OF BUMPS

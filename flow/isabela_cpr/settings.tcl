@@ -20,11 +20,14 @@ set clock_pin_layer M7
 # tile-to-tile nets need free across the channels, so no grid via is let into the band of the tiles' side pins,
 # nor within edge_clearance of a tile.
 set rail_straps {M3 0.09 0.072 4.32 1.08}
+# Each tile draws about 25 mA, which the IR check of the sign-off takes at the middle of the tile's height, so
+# the drop lies in the few M6 straps and cuts there and in the M7 straps above them. The M6 to M9 straps are as
+# wide as the routing over the tiles and the layers' width limits allow, and M8 runs at twice the pitch of M9.
 set mesh_straps {
-  {M6 0.288 0.096 5.4 1.08}
-  {M7 0.544 0.192 10.8 2.16}
-  {M8 1.6 1.0 21.6 4.32}
-  {M9 1.6 1.0 43.2 8.64}
+  {M6 0.576 0.096 5.4 1.08}
+  {M7 2.0 0.192 10.8 2.16}
+  {M8 2.0 1.0 10.8 4.32}
+  {M9 2.0 1.0 43.2 8.64}
 }
 set band_margin 0.5
 set edge_clearance 0.3
