@@ -238,9 +238,9 @@ ci-top-function:
 ci-tile:
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_TILE_THREADS) \
 	  --out $(CI)/tile
-	$(MAKE) THREADS=$(CI_TILE_THREADS) tile-place check-outline tile-equivalence-placed
+	$(MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-place check-outline tile-equivalence-placed
 	$(SIGNOFF) run signoff/cpr_tile.toml --early $(TILE)/5_place.def -j $(CI_TILE_THREADS) --out $(CI)/tile_early
-	$(MAKE) THREADS=$(CI_TILE_THREADS) tile-views top-synth
+	$(MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-views top-synth
 	$(SIGNOFF) run signoff/isabela_cpr.toml --early $(TOP)/synth/isabela_cpr.v -j $(CI_TILE_THREADS) \
 	  --out $(CI)/top_early
 
