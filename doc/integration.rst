@@ -8,40 +8,70 @@ specification*.
 Views
 -----
 
-``make`` builds both levels and leaves the hand-off views in ``build/``:
+``make`` builds both levels to GDS, and ``make views`` collects the hand-off views of both in ``build/views/``, with
+a list of them in ``build/views/contents.txt``:
 
-================================= ===================================================================
-view                              file
-================================= ===================================================================
-block GDS (tiles merged)          ``build/isabela_cpr/final.gds``
-block netlist                     ``build/isabela_cpr/final.v``
-tile GDS, abstract, netlist       ``build/cpr_tile/final.gds``, ``abstract/cpr_tile.lef``, ``final.v``
-tile Liberty and parasitics       ``build/cpr_tile/views/cpr_tile_{SS,TT,FF}.lib`` and ``.spef``
-constraints                       ``constraints/isabela_cpr.func.sdc``, ``isabela_cpr.shift.sdc``
-pin order                         ``doc/pin_order.csv``
-================================= ===================================================================
+============================== ====================================================================
+view                           files, for ``cpr_tile`` and for ``isabela_cpr``
+============================== ====================================================================
+layout, tiles merged at the top ``LEVEL.gds``
+abstract                       ``LEVEL.lef``
+netlist after routing          ``LEVEL.v``
+Liberty                        ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+parasitics                     ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+constraints                    ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+============================== ====================================================================
 
-The tile's Liberty views are written one corner per session from an SDC without driving cells, so the fast view holds
-the fast clock-to-output.
+Each Liberty view is written in a session with its own corner alone, from the functional constraints without the
+driving cells, so the fast view has the fast clock-to-output and no driver counts into the clock arcs. The views
+carry no derate, so the chip adds its own 5% and the driver of ``clk_dsp``. ASAP7 has one set of extraction rules,
+so the three SPEF files of a level hold the same parasitics. ``make check-views`` reads every view back: the
+abstracts and Liberty views by timing a small chip around the block at each corner, the netlists by linking them
+with their SPEF, and the GDS against the abstracts. Shift mode is in no Liberty view.
+
+The constraints use the sign-off command's helper for the mean clock arrival at the port registers and take the
+corner from the environment (``FLOW_CORNERS``), so they are read where that command is installed.
 
 Placement in the chip
 ---------------------
 
-- The block is a row of sixteen tiles with the control at the west end. Place it R0 between the equalizer (north) and
-  the derotator (south).
-- ``eq_data`` enters on the north edge above the tile that takes it, and ``dr_phase`` leaves on the south edge below
-  the tile that drives it, so the 4,096 and 384 wires run straight. ``doc/pin_order.csv`` lists every datapath pin
-  with its edge, order, layer and position; it is generated from the placed top-level layout by
-  ``flow/isabela_cpr/pin_order.py`` (``make pin-order``).
-- APB, resets, ``pclk`` and scan enter on the west edge, and the tile scan chains leave on the east edge.
+- The block is 963.63 um by 147.42 um, a row of sixteen tiles with the control at the west end. Place it R0 between
+  the equalizer (north) and the derotator (south).
+- The datapath pins are on M5, the west-edge pins on M4 and ``clk_dsp`` on M7. M1 to M7 carry signals, and M8 and
+  M9 hold only the supply mesh, whose M9 straps are the supply pins.
+- APB, resets, ``pclk``, ``scan_en`` and ``scan_in`` enter on the west edge with ``scan_out[9:8]``, and
+  ``scan_out[7:0]`` leave on the east edge.
+
+Pin order
+---------
+
+``doc/pin_order.csv`` lists every datapath pin with its edge, its order from the west, its layer and the centre of
+its pin. It is written from the routed top by ``flow/isabela_cpr/pin_order.py`` (``make pin-order``).
+
+=============== ====== ====== =====================================================================================
+port            edge   layer  order from the west
+=============== ====== ====== =====================================================================================
+``eq_valid``    north  M5     first, above the control (x = 17.052 um)
+``eq_data``     north  M5     one group of 256 pins above each slot, at a 0.144 um pitch with gaps for the M5
+                              straps; slot p holds the symbols of the tile it carries (0, 15, 1, 14 ... 7, 8 from
+                              the west), bits ``[256t+255:256t]`` of logical tile t in descending order
+``dr_valid``    south  M5     first, below the control (x = 17.052 um)
+``dr_phase``    south  M5     one group of 24 pins below each slot, at a 0.144 um pitch, bits ``[24t+23:24t]`` of
+                              logical tile t in descending order
+=============== ====== ====== =====================================================================================
+
+So the 4,096 wires from the equalizer and the 384 to the derotator run straight into the block, and their order along
+each edge follows the folded ring, not the bit index.
 
 Clock
 -----
 
-- ``clk_dsp`` enters on the north edge in the channel between slots 7 and 8. The block's insertion delay from that
-  pin to any flop is at most 595 ps at SS, the figure to which the equalizer and derotator are balanced.
-- The outputs are timed for hold against the derotator's clock 595 ps after the block's pin, so a derotator balanced
-  to that figure sees no early data.
+- ``clk_dsp`` enters on the north edge in the channel between slots 7 and 8, on M7. The block's insertion delay from
+  that pin to any flop is at most 595 ps at SS, the figure to which the equalizer and derotator are balanced. The
+  measured insertion and skew are in the README.
+- The outputs are timed for hold against the derotator's clock 595 ps after the block's pin at SS, and at TT and FF
+  against the same figure scaled like the block's own tree (462 ps and 388 ps), so a derotator balanced to that
+  figure sees no early data.
 - ``pclk`` is asynchronous to ``clk_dsp``. All crossings are inside the control.
 
 Interface timing
@@ -56,16 +86,31 @@ ports                          budget                  note
 ``rst_dsp_n``, ``presetn``     asynchronous assertion  released inside through two-stage synchronizers
 ============================== ======================= ===============================================
 
+Resets and registers
+--------------------
+
+Both resets are asserted asynchronously and released through synchronizers in the control. Either can be pulsed
+alone. After ``rst_dsp_n`` the block ignores ``eq_data`` until its first accepted frame, holds ``dr_valid`` low until
+20 cycles after it, and keeps every APB register. While the APB side is in reset, ``apb_pready`` is low and no access
+completes. The full rules are in *isabela-cpr specification*, section Reset of one domain alone, and the register map
+in *isabela-cpr interface*, section APB registers.
+
 Power
 -----
 
-The block's own grid ends on M8 and M9, where the chip's bumps feed it. The sign-off model places a bump over each M9
-strap in two rows and feeds each strap at five points under its pad. The block keeps its static drop within 2.5% at
-the top and 0.5% in a tile, so that the two add up to the 3% the chip allows.
+The block's grid ends on M8 and M9, where the chip's bumps feed it. The M9 straps are 2.0 um wide, one VDD and one
+VSS strap every 43.2 um (VDD from x = 10.0 um, VSS 3.0 um east of it), and run the full height of the block. The
+sign-off's model places a 16 um bump over each M9 strap in two rows, at a quarter and three quarters of the height,
+and feeds the strap at five points 4 um apart under the pad (230 points on VDD and 220 on VSS, in
+``signoff/isabela_cpr.toml``, generated from the layout by ``flow/isabela_cpr/bumps.py``). A chip whose bumps lie
+elsewhere must feed these straps at least as well. The block keeps its static drop within 2.5% at the top and 0.5%
+in a tile, so that the two add up to the 3% the chip allows.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[7:0]`` through all sixteen tiles to ``scan_out[7:0]``, about 6,700 flops each.
-Chain 8 holds the control's ``clk_dsp`` flops and chain 9 its ``pclk`` flops. ``scan_en`` is buffered into every tile
-and drives the clock gates' test enable too. Shift runs at 100 MHz on both clocks.
+Eight scan chains run from ``scan_in[7:0]`` through all sixteen tiles to ``scan_out[7:0]``, 6,752 flops each (6,736
+in chain 7). Chain 8 holds the control's 1,449 ``clk_dsp`` flops and chain 9 its 958 ``pclk`` flops. ``scan_en`` is
+buffered into every tile and drives the clock gates' test enable too. Shift runs at 100 MHz on both clocks. Each scan
+flop passes its data on inverted (ASAP7's scan flops have only an inverted output), which the pattern generator takes
+from the netlist.

@@ -22,7 +22,7 @@ set clock_pin_layer M7
 set rail_straps {M3 0.09 0.072 4.32 1.08}
 # Each tile draws about 25 mA, which the IR check of the sign-off takes at the middle of the tile's height, so
 # the drop lies in the few M6 straps and cuts there and in the M7 straps above them. The M6 to M9 straps are as
-# wide as the routing over the tiles and the layers' width limits allow, and M8 runs at twice the pitch of M9.
+# wide as the routing over the tiles and the layers' width limits allow, and M8 runs at a quarter of M9's pitch.
 set mesh_straps {
   {M6 0.576 0.096 5.4 1.08}
   {M7 2.0 0.192 10.8 2.16}
