@@ -496,7 +496,8 @@ drop under 2.5%, so the two add up to the 3% of the requirements.
 The top's mesh is sized by the tiles' current. A tile takes about 25 mA at TT (17.8 mW in its own sign-off, 19.6 mW
 at the top bench's workload), so each rail carries about 0.4 A. The sign-off's drop analysis draws a hardened block's
 current at the middle of its height, where it must pass through the M6 strap and M5 cuts of that row and the M7
-straps above them. With M6 straps of 0.288 um, M7 of 0.544 um and M8 and M9 of 1.6 um the top dropped 5.3%. The mesh
-therefore uses M6 straps of 0.576 um at a 5.4 um pitch, M7 straps of 2.0 um (the widest that M7 to M9 take) at 10.8
-um, M8 straps of 2.0 um at 10.8 um and M9 straps of 2.0 um at 43.2 um, one pair for each bump column. Wider M6 straps
-left the router short of tracks over the tiles.
+straps above them. With M6 straps of 0.288 um, M7 of 0.544 um at a 10.8 um pitch and M8 and M9 of 1.6 um the top
+dropped 5.3%. The mesh therefore uses M6 straps of 0.416 um at a 5.4 um pitch, M7 straps of 0.544 um at 2.7 um, and
+M8 and M9 straps of 2.0 um (the widest those layers take) at 10.8 um and 43.2 um, one M9 pair for each bump column.
+Wider straps break the rule deck: no M7 wire may be over 0.64 um across, and the stacked vias from the M3 rail
+straps take M4 pads as tall as the M6 strap, which may be at most 0.48 um.

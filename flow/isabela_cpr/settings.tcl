@@ -21,11 +21,12 @@ set clock_pin_layer M7
 # nor within edge_clearance of a tile.
 set rail_straps {M3 0.09 0.072 4.32 1.08}
 # Each tile draws about 25 mA, which the IR check of the sign-off takes at the middle of the tile's height, so
-# the drop lies in the few M6 straps and cuts there and in the M7 straps above them. The M6 to M9 straps are as
-# wide as the routing over the tiles and the layers' width limits allow, and M8 runs at a quarter of M9's pitch.
+# the drop lies in the few M6 straps and cuts there and in the M7 straps above them. M7 carries it in straps at four
+# times the first pitch, since the rule deck allows no M7 wire over 0.64 um across. M6 stays at 0.416 um, because the
+# via stacks from the M3 rail straps take M4 pads as tall as the M6 strap, and M4 may be at most 0.48 um tall.
 set mesh_straps {
-  {M6 0.576 0.096 5.4 1.08}
-  {M7 2.0 0.192 10.8 2.16}
+  {M6 0.416 0.096 5.4 1.08}
+  {M7 0.544 0.192 2.7 2.16}
   {M8 2.0 1.0 10.8 4.32}
   {M9 2.0 1.0 43.2 8.64}
 }
