@@ -18,4 +18,11 @@ three survivors are caught. Two change no output of the block:
 - A status acknowledge synchronizer whose first stage resets to 1 differs only in the second cycle after a reset of
   ``clk_dsp``, when no status copy can start.
 
-Not rerun after the better tests: the top's mutants (19 minutes); they run with ``make signoff``.
+After the better tests, the top's mutants ran in both clean sign-off runs (commits 0e2705a and bd5d5be) and in the
+continuous integration of commit bcf8381, where they now run beside the tile's checks (1,278 s). Each gave 30 of 30
+over all modules and 19 of 20 in control logic. The one survivor is the first case above, drawn in ``u_tile_14``::
+
+    note: survivor 100 (control): rtl/cpr_announce_rx.sv:87: u_tile_14.u_timebase.tile_reset stuck at 0 in
+      'tile_reset || row_apply', in the logic of u_tile_14.u_announce.u_active_gate.enable
+
+The tile's own mutants gave 30 of 30 and 20 of 20 in the same runs.
