@@ -14,7 +14,7 @@ a list of them in ``build/views/contents.txt``:
 ============================== ====================================================================
 view                           files, for ``cpr_tile`` and for ``isabela_cpr``
 ============================== ====================================================================
-layout, tiles merged at the top ``LEVEL.gds``
+layout (tiles merged)          ``LEVEL.gds``
 abstract                       ``LEVEL.lef``
 netlist after routing          ``LEVEL.v``
 Liberty                        ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``

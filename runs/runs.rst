@@ -13,6 +13,12 @@ tile  9f3cab5   routed, sign-off     -100.8       -20,380    +5.4         0     
 tile  c83691d   routed, sign-off     +3.1         0          +8.5         0          0        29,383    3,937
 tile  c83691d   whole run, PASS      +3.1         0          +8.5         0          0        29,383    3,937
 top   ddb3fa1   routed, sign-off     +58          0          +5.0         0          0        14,099    1,982
+tile  0e2705a   clean run 1, PASS    +3.1         0          +8.5         0          0        29,383    3,937
+top   0e2705a   clean 1, FAIL ir     +59.4        0          +7.7         0          0        17,957    2,377
+tile  bd5d5be   clean run 2, PASS    +3.1         0          +8.5         0          0        29,383    3,937
+top   bd5d5be   clean 2, FAIL drc    +57.5        0          +7.5         0          979      17,911    2,375
+tile  6dbfbf5   clean run 3, PASS    +3.1         0          +8.5         0          0        29,383    3,937
+top   6dbfbf5   clean run 3, PASS    +58.8        0          +7.2         0          0        17,880    2,373
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
@@ -24,6 +30,15 @@ Records
 - ``top_signoff.rst``: the first whole sign-off of the top level and what it left open.
 - ``tile_signoff_pass.rst``: the tile's whole sign-off with SIGNOFF PASS.
 - ``mutants.rst``: survivors of the first mutant runs and the tests that answer them.
+- ``clean_signoff_1.rst``: the first clean ``make signoff``; the top's static drop with the tiles' current, and the
+  wider mesh.
+- ``clean_signoff_2.rst``: the second clean run; the wider straps break two width rules of the deck, and the mesh
+  within them.
+- ``clean_signoff_3.rst``: the third clean run, the release.
+- ``own_checks_bad_inputs.rst``: every own check seen to fail on a bad input.
+- ``bench_block_symbols_8.rst``: both benches at ``B = 8``.
+- ``handoff_reports.rst``: pin alignment, cells in the channels and the top tree of the routed top.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
-in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for the tile.
+in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for both levels in the last clean run.
+The top's DRC count is of markers in the windows that the deck sampled.

@@ -16,17 +16,17 @@ cpr_tile,wire_length_um,115542
 isabela_cpr,bench_cycles,2999
 isabela_cpr,bench_latency_cycles,20
 isabela_cpr,bench_symbols_per_cycle,128
-isabela_cpr,cell_area_um2,2377.33
+isabela_cpr,cell_area_um2,2373.29
 isabela_cpr,core_area_um2,137277
 isabela_cpr,die_area_um2,142058
 isabela_cpr,excepted_endpoints,2128
 isabela_cpr,exceptions,22
-isabela_cpr,hold_slack_ns,0.007662
+isabela_cpr,hold_slack_ns,0.007184
 isabela_cpr,max_delays_ns,5.941
 isabela_cpr,period_ns,0.941
-isabela_cpr,power_mw,290.805
-isabela_cpr,setup_slack_ns,0.059353
+isabela_cpr,power_mw,290.822
+isabela_cpr,setup_slack_ns,0.058778
 isabela_cpr,synth_cells,8491
 isabela_cpr,throughput_gbd,136.026
 isabela_cpr,timed_endpoints,29092
-isabela_cpr,wire_length_um,185720
+isabela_cpr,wire_length_um,185665
