@@ -95,3 +95,35 @@ S4   serious  After a reset of ``clk_dsp`` alone, ``dr_valid`` could    Frames a
               and the carry after it depended on the asynchronous       starts from ``Q = 0`` with the restored row
               handshake.
 ==== ======== ========================================================= ========================================================= ==========================================
+
+Release 1.1: hysteresis of the automatic class
+----------------------------------------------
+
+The specification of the hysteresis (*isabela-cpr specification*, Hysteresis) was read against the class engine, the
+statistics timeline, the configuration crossing, the APB registers and the announcements before the RTL was changed.
+The reading worked the ranges of the moved thresholds, the engine's operand widths, every special case of the
+decision, the timing of the bits against the interval, a change arriving mid-decision, manual mode and each reset.
+
+==== ======== ========================================================= ========================================================= ==========================================
+ID   severity failing case                                              fix                                                       covered by
+==== ======== ========================================================= ========================================================= ==========================================
+H1   minor    An interval with fewer than 2^(e - 10) accepted frames    Such an interval (``F = 0``) decides its class as in      ``+test=hyst_sparse``
+              has ``F = 0`` and ends in class 7 with every bit set;     release 1.0 but leaves the bits unchanged
+              at ``h = 15`` the top threshold is then tested 23% low,
+              and class 7 holds against a later estimate of class 6.
+H2   minor    A threshold that is written anew keeps the bit of its     None in the logic: the bit records on which side of the   ``+test=hyst_change``
+              old value, so the class can depend on a threshold value   threshold the estimate lay, which is what the band is
+              that is no longer programmed.                             for. The specification gives the way to test a moved
+                                                                        threshold without a band (``h = 0`` for one interval)
+H3   minor    Software of release 1.0 that writes ones to the unused    The interface states that such software must write 0 to   ``+test=apb_map`` of release 1.1
+              bits of ``CTRL`` gets a hysteresis band.                  ``CTRL[19:16]``; the field stays where the change asks
+H4   minor    The ``presetn`` wording implied that ``h`` returns to 0   Reworded: ``h`` returns to 0 with the rest of the         ``+test=hyst_reset_apb``
+              only when the APB side sends its defaults again, while    configuration (Reset of one domain alone)
+              the ``clk_dsp`` side may copy the defaults during the
+              APB reset.
+H5   minor    The freeze note and the statistics timeline did not      Both updated                                              none needed (documents)
+              mention the change.
+H6   minor    The bits cannot be read, so with thresholds out of order  None: with ``h = 0`` every register must read as in       ``+test=hyst_order`` and every other
+              a test sees only their count, one decision later.         release 1.0. The reference model keeps the bits, and the  ``hyst_*`` run
+                                                                        bench compares the class that they give
+==== ======== ========================================================= ========================================================= ==========================================

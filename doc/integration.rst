@@ -32,6 +32,12 @@ with their SPEF, and the GDS against the abstracts. Shift mode is in no Liberty 
 The constraints use the sign-off command's helper for the mean clock arrival at the port registers and take the
 corner from the environment (``FLOW_CORNERS``), so they are read where that command is installed.
 
+Release 1.1 changes the top alone, as an ECO of the routed top of release 1.0 (*isabela-cpr specification*,
+Hysteresis). ``make eco-views`` collects its views in ``build/views_1.1/`` under the same names and with the same
+list: the tile's files are those of release 1.0, and the top's GDS, abstract, netlist, Liberty views and SPEF are the
+changed top's. Ports, pins, pin order, outline and constraints are unchanged, so ``doc/pin_order.csv`` holds for both
+releases.
+
 Placement in the chip
 ---------------------
 
@@ -93,7 +99,8 @@ Both resets are asserted asynchronously and released through synchronizers in th
 alone. After ``rst_dsp_n`` the block ignores ``eq_data`` until its first accepted frame, holds ``dr_valid`` low until
 20 cycles after it, and keeps every APB register. While the APB side is in reset, ``apb_pready`` is low and no access
 completes. The full rules are in *isabela-cpr specification*, section Reset of one domain alone, and the register map
-in *isabela-cpr interface*, section APB registers.
+in *isabela-cpr interface*, section APB registers. From release 1.1, ``CTRL[19:16]`` sets the hysteresis of the
+automatic class; software written for release 1.0 must write 0 there, and then sees release 1.0's behaviour.
 
 Power
 -----

@@ -143,7 +143,8 @@ address                 name   access fields
 ======================= ====== ====== ==================================================================================
 0x000                   CTRL   RW     ``[0]`` enable (1), ``[1]`` auto (1), ``[6:4]`` manual class (0), ``[12:8]``
                                       interval exponent (12); a written exponent below 10 is stored as 10 and one
-                                      above 16 as 16
+                                      above 16 as 16; ``[19:16]`` hysteresis ``hyst`` (0), from release 1.1,
+                                      so software written for release 1.0 must write 0 there
 0x004                   STATUS RO     ``[2:0]`` active class, ``[6:4]`` automatic class, ``[8]`` ready,
                                       ``[9]`` frames accepted (ready, enabled and the first announced row in
                                       effect)
@@ -172,6 +173,9 @@ Requests that meet
   outstanding. So is a change of manual class or mode. Only the last wanted class and its row at that time are
   announced; intermediate ones may be skipped.
 - A change of the interval exponent applies from the next interval; the current interval ends as scheduled.
+- A change of ``hyst`` or of a threshold applies from the first automatic decision that starts (cycle ``Bn + 100``)
+  after the new configuration has reached the ``clk_dsp`` side. The bits that record which thresholds passed are kept
+  (*isabela-cpr specification*, Hysteresis).
 - Reads of ``INTCNT`` to ``INC`` while ``STATUS.ready`` is 0 complete with ``apb_pslverr`` and read 0. ``CTRL``,
   ``STATUS``, ``THRESH`` and the rows can be read and written at any time; writes made while the ``clk_dsp`` side is in
   reset reach it when it leaves reset.

@@ -170,10 +170,52 @@ this order, with no division:
 2. ``A = 0`` (no signal) or ``G < 0`` (no real square root): class 0.
 3. ``32 G >= 174 A^2`` (noise estimate at or below zero): class 7.
 4. Otherwise the number of thresholds ``t0`` to ``t6`` (unsigned 8.4 linear SNR) for which
-   ``32 G (16 + t)^2 >= 174 t^2 A^2``. The thresholds need not be in order.
+   ``32 G (16 + u)^2 >= 174 u^2 A^2``, where ``u`` is the threshold moved by the hysteresis below. The thresholds need
+   not be in order.
 
 Normalizing by the count of accepted frames keeps the estimate right when the equalizer leaves cycles empty. At
 128 GBd one cycle in 17 carries no data, and dividing by 2^e alone would scale ``M2`` and ``M4`` unequally.
+
+Hysteresis (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Near a threshold the estimate of a short interval spreads enough to move the class up and down from one interval to
+the next, and every change reloads the window in all sixteen tiles. A band of ``h`` sixty-fourths of each threshold
+(``CTRL.hyst``, 0 to 15) keeps the class until the estimate has clearly passed it. Each threshold ``tj`` has one bit of
+state ``pj``, set when it passed at the last automatic decision, and is tested in step 4 at::
+
+    uj = tj - floor(tj * h / 64)                   if pj = 1
+    uj = min(tj + floor(tj * h / 64), 4095)        if pj = 0
+
+The class is still the number of thresholds that pass, and each one is moved by its own bit, so the thresholds still
+need not be in order. A threshold of 0 stays at 0, and one of 4095 that has not passed stays at 4095. With ``h = 0``
+every ``uj`` equals ``tj``, and every output is that of release 1.0.
+
+The decision writes the bits as follows, and they take effect in cycle ``Bn + 512`` with the automatic class:
+
+===================================== ===================================== ======================================
+case                                  automatic class                       bits ``p0`` to ``p6``
+===================================== ===================================== ======================================
+1. ``NV = 0``                         unchanged                             unchanged
+2. no signal, or ``G < 0``            0                                     all 0
+3. noise at or below zero             7                                     all 1
+4. otherwise                          number of thresholds passed           ``pj`` = 1 where ``tj`` passed at ``uj``
+===================================== ===================================== ======================================
+
+An interval with ``F = 0`` (fewer than 2^(e - 10) accepted frames) decides its class as above and as in release 1.0
+(``G = 16 A^2``, so class 0 where ``A = 0`` and class 7 otherwise), but leaves the bits unchanged. Such an interval
+says little about the SNR, and setting every bit would hold the top class against a later, lower estimate for as long
+as it stays inside the band. The bits are not readable: with ``h = 0`` every register reads as in release 1.0.
+
+- The decision of interval ``n`` reads ``h``, the thresholds and the bits as they stand in cycle ``Bn + 100``. A new
+  ``h`` reaches the ``clk_dsp`` side through the configuration crossing, as every other field does, and a change of
+  ``h`` or of a threshold leaves the bits as they are. The next decision tests the new values with them, so a
+  threshold that is moved keeps the side on which the estimate last lay. Software that wants a moved threshold tested
+  without a band writes ``h = 0`` for one interval (``INTCNT`` advances) and then the new ``h``.
+- In manual mode the automatic decision goes on at every interval and writes the bits and the automatic class
+  (``STATUS``), so a return to automatic mode starts from the state of the last decision.
+- ``rst_dsp_n`` clears the bits with the automatic class. ``presetn`` alone leaves them, and ``h`` returns to 0 with
+  the rest of the configuration (Reset of one domain alone).
 
 Pipeline
 --------
@@ -202,8 +244,9 @@ stage function                                                    seen at
 The latency from ``eq_data`` to ``dr_phase`` is 20 cycles for every tile, class and window length, inside the limit of
 28. The 8 spare cycles are kept for timing closure.
 
-The RTL that implements this specification is frozen at commit 431a749. A later change needs a reason from a report, a
-review or a failing test.
+The RTL of release 1.0 is frozen at commit 431a749. A later change needs a reason from a report, a review or a failing
+test. Release 1.1 adds the hysteresis of the automatic class as a functional ECO of the top level: its RTL, model and
+bench changes are patches applied to a copy, so the frozen sources still build release 1.0.
 
 The ring
 --------
@@ -359,7 +402,8 @@ Interval boundaries fall on frames ``B1 = 2^e0`` and ``B(n+1) = Bn + 2^en``, whe
 ``clk_dsp`` copy in cycle ``T = 0`` and ``en`` the one in cycle ``Bn``. A new exponent therefore applies from the
 interval that starts after the current one ends. The latch for ``Bn`` is launched in cycle ``Bn - 32``. Interval ``n``
 covers frames ``B(n-1)`` to ``Bn - 1`` (``B0 = 0``), and ``NV`` counts its accepted frames. The control adds the 80
-chain words and, from the totals and the thresholds of cycle ``Bn + 100``, computes the automatic class with a
+chain words and, from the totals, the thresholds, ``h`` and the bits of cycle ``Bn + 100`` (Hysteresis), computes
+the automatic class with a
 sequential datapath. The result, the totals and ``NV`` take effect in cycle ``Bn + 512`` in the live status and, in
 automatic mode, in the wanted class.
 
