@@ -177,6 +177,7 @@ FORCE:
 
 -include flow/isabela_cpr/top.mk
 include flow/isabela_cpr/bumps.mk
+include flow/isabela_cpr_eco/eco.mk
 include tb/bench.mk
 
 # PROJECT CHECKS
@@ -219,7 +220,7 @@ $(TILE)/equivalence/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v 
 
 # CONTINUOUS INTEGRATION
 # The test command. Two chains run side by side with their threads pinned: the top's lock, design, bench, coverage
-# and mutant checks, and the tile's, followed by the tile flow through placement with its floorplan and scan check,
+# and mutant checks, and the lock, design and bench checks of release 1.1 with the tile's, followed by the tile flow through placement with its floorplan and scan check,
 # equivalence of the placed tile with the RTL, and the early sign-off of both levels (the tile on its placed layout,
 # the top on its synthesized netlist, timed with the tile's own views).
 SIGNOFF ?= signoff
@@ -236,6 +237,8 @@ ci-top-function:
 	  --out $(CI)/top
 
 ci-tile:
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/isabela_cpr_eco.toml --only lock,design,bench -j $(CI_TILE_THREADS) --out $(CI)/eco
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_TILE_THREADS) \
 	  --out $(CI)/tile
 	$(MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-place check-outline tile-equivalence-placed
@@ -245,12 +248,17 @@ ci-tile:
 	  --out $(CI)/top_early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks.
-signoff: all top-final
+# Every level from a clean checkout to GDS, release 1.0 and the ECO of release 1.1, then the sign-off command on each
+# under the release bars, one run at a time, and the project's own checks on both tops.
+SIGNOFF_THREADS ?= 14
+
+signoff: all top-final eco-final eco-views
 	status=0; \
-	$(SIGNOFF) run signoff/cpr_tile.toml --record -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/isabela_cpr.toml --record -j $(THREADS) || status=1; \
+	for config in cpr_tile isabela_cpr isabela_cpr_eco; do \
+	  $(SIGNOFF) run signoff/$$config.toml --release --record -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
 	$(MAKE) -k checks top-checks check-views check-power || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # BAD INPUTS
