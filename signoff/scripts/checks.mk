@@ -2,8 +2,9 @@
   check-flat-timing
 
 # INPUTS
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_THREADS ?= 4
+CHECK_DESIGN ?= designs/isabela_cpr.json
 CHECK_TILE_NETLIST ?= build/cpr_tile/final.v
 CHECK_TOP_NETLIST ?= build/isabela_cpr/final.v
 CHECK_TILE_DEF ?= build/cpr_tile/5_place.def
@@ -15,7 +16,8 @@ CHECK_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 
 # Parasitics of each level at a corner (SS or FF).
 check_tile_spef = build/cpr_tile/views/cpr_tile_$(1).spef
-check_top_spef = build/isabela_cpr/final.spef
+CHECK_TOP_SPEF ?= build/isabela_cpr/final.spef
+check_top_spef = $(CHECK_TOP_SPEF)
 
 # $(call check,NAME,COMMAND) runs a check with its output in build/checks/NAME.log, shows that output and keeps the
 # check's exit status.
@@ -51,7 +53,7 @@ check-scan-top:
 
 # RESET
 check-reset-x:
-	@$(call check,reset_x,python3 signoff/scripts/reset_x.py --design designs/isabela_cpr.json --out $(CHECKS)/reset_x \
+	@$(call check,reset_x,python3 signoff/scripts/reset_x.py --design $(CHECK_DESIGN) --out $(CHECKS)/reset_x \
 	  --simulate '$(call simulate,$(CHECKS)/reset_x/files.f,reset_x_tb,$(CHECKS)/reset_x/sim.log)')
 
 # THRESHOLD VOLTAGES
@@ -71,6 +73,7 @@ check-flat-timing:
 	    ( TIMING_TOP=isabela_cpr TIMING_MODE=$$mode TIMING_CORNER=$$corner FLOW_CORNERS=$$corner \
 	      TIMING_SDC=constraints/isabela_cpr.$$mode.sdc TIMING_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)' \
 	      TIMING_SPEF=$(call check_top_spef,$$corner) TIMING_BLOCK=cpr_tile \
+	      TIMING_PATHS=$(CHECKS)/flat_timing/$${mode}_$${corner}_paths.rpt \
 	      TIMING_BLOCK_SPEF=$(call check_tile_spef,$$corner) \
 	      $(call place_and_route,signoff/scripts/flat_timing.tcl,$$log) ) > /dev/null || failed=1; \
 	    grep -E '^(flat_timing|  )' $$log || { echo "flat_timing: FAIL: no result in $$log"; failed=1; }; \

@@ -158,6 +158,22 @@ foreach side {max min} kind {setup hold} {
   }
 }
 
+# PATHS
+# The worst paths of the checked sides go to a report of their own, clock paths expanded, for the run records.
+if {[info exists ::env(TIMING_PATHS)]} {
+  set report [open $::env(TIMING_PATHS) w]
+  foreach side $flat(checked) {
+    with_output_to_variable text {report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+      -sort_by_slack -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 2}
+    if {![regexp {Startpoint: (\S+).*?Endpoint: (\S+)} $text -> from to]} {
+      fail "no $side path to report in $flat(mode) at $flat(corner)"
+    }
+    puts $report $text
+    puts "flat_timing: worst [expr {$side eq {max} ? {setup} : {hold}}] path $from to $to"
+  }
+  close $report
+}
+
 # CLOCK
 # Insertion delay and skew of clk_dsp at SS, from the clock pin to the clock pin of every rising-edge flop, by the
 # late arrivals, so that the derate is in the insertion and scales the whole spread alike.

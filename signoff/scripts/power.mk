@@ -3,7 +3,8 @@
 # BLOCK POWER
 # The sign-off counts a hardened tile by its Liberty view, which states no power. Here the top's workload runs with
 # the tiles at gate level, and each tile's power is taken from its own netlist and parasitics with that activity.
-POWER := build/checks/power
+POWER ?= build/checks/power
+POWER_DESIGN ?= designs/isabela_cpr.json
 POWER_THREADS ?= 4
 POWER_CORNER ?= TT
 POWER_RUN ?= +test=workload +seed=1
@@ -22,7 +23,7 @@ POWER_ACTIVITY ?=
 check-power: THREADS = $(POWER_THREADS)
 check-power:
 	@mkdir -p $(POWER); \
-	{ $(TIMED) $(POWER)/block_power.time python3 signoff/scripts/block_power.py --design designs/isabela_cpr.json \
+	{ $(TIMED) $(POWER)/block_power.time python3 signoff/scripts/block_power.py --design $(POWER_DESIGN) \
 	  --tile-netlist $(POWER_TILE_NETLIST) --tile-spef $(POWER_TILE_SPEF) --tile-lib $(POWER_TILE_LIB) \
 	  --tile-sdc constraints/cpr_tile.func.sdc --top-netlist $(POWER_TOP_NETLIST) --top-spef $(POWER_TOP_SPEF) \
 	  --top-sdc constraints/isabela_cpr.func.sdc --top-def $(POWER_TOP_DEF) --top-report $(POWER_TOP_REPORT) \
