@@ -82,7 +82,8 @@
       "+test=hyst_change +seed=12",
       "+test=hyst_manual +seed=13",
       "+test=hyst_reset_dsp +seed=14",
-      "+test=hyst_reset_apb +seed=15"
+      "+test=hyst_reset_apb +seed=15",
+      "+test=hyst_sparse +seed=16"
     ]
   },
   "spec": "doc/plan.rst",

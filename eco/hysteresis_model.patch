@@ -1,6 +1,6 @@
 diff -ruN a/model/cpr_control_model.sv b/model/cpr_control_model.sv
---- a/model/cpr_control_model.sv	2026-12-20 12:20:53.168445578 +0000
-+++ b/model/cpr_control_model.sv	2026-12-20 12:44:30.169567181 +0000
+--- a/model/cpr_control_model.sv	2026-12-20 13:42:13.720065153 +0000
++++ b/model/cpr_control_model.sv	2026-12-20 13:42:14.059845946 +0000
 @@ -30,6 +30,7 @@
    typedef struct packed {
      logic [7:0][32:0] row;
@@ -17,7 +17,7 @@ diff -ruN a/model/cpr_control_model.sv b/model/cpr_control_model.sv
      c.thresh[0] = 12'd160;
      c.thresh[1] = 12'd254;
      c.thresh[2] = 12'd402;
-@@ -92,35 +94,53 @@
+@@ -92,35 +94,56 @@
      return c;
    endfunction
  
@@ -59,6 +59,9 @@ diff -ruN a/model/cpr_control_model.sv b/model/cpr_control_model.sv
      f = 128'(nv >> (e - 5'd10));
      c = 128'(ts4 >> (e + 5'd4));
      a2 = a * a;
++    // An interval with F = 0 decides as release 1.0 did and keeps the bits.
++    if (f == 0)
++      return {previous_passed, (a == 0) ? 3'd0 : 3'd7};
      g = 128'sd16 * a2 - c * f;
      if (a == 0 || g < 0)
 -      return 3'd0;
@@ -80,7 +83,7 @@ diff -ruN a/model/cpr_control_model.sv b/model/cpr_control_model.sv
    endfunction
  
    // RESET SYNCHRONIZERS
-@@ -190,7 +210,7 @@
+@@ -190,7 +213,7 @@
      if (apb_paddr[1:0] != 2'b00)
        mapped = 1'b0;
      else if (apb_paddr == 12'h000)
@@ -89,7 +92,7 @@ diff -ruN a/model/cpr_control_model.sv b/model/cpr_control_model.sv
      else if (apb_paddr == 12'h004)
        read_value = {22'd0, status.accepting, ready_sync[1], 1'b0, status.auto_class, 1'b0, status.active_class};
      else if (apb_paddr >= 12'h008 && apb_paddr <= 12'h024) begin
-@@ -274,6 +294,7 @@
+@@ -274,6 +297,7 @@
            cfg.enable <= apb_pwdata[0];
            cfg.auto_mode <= apb_pwdata[1];
            cfg.manual_class <= apb_pwdata[6:4];
@@ -97,7 +100,7 @@ diff -ruN a/model/cpr_control_model.sv b/model/cpr_control_model.sv
            if (written_exponent < 5'd10)
              cfg.exponent <= 5'd10;
            else if (written_exponent > 5'd16)
-@@ -349,6 +370,8 @@
+@@ -349,6 +373,8 @@
    logic [43:0]      ts4_sum;
    logic [43:0]      tsi_sum;
    logic [2:0]       result_class;
@@ -106,7 +109,7 @@ diff -ruN a/model/cpr_control_model.sv b/model/cpr_control_model.sv
    logic [2:0]       active_class;
    logic [2:0]       auto_class;
    logic [15:0]      interval_count;
-@@ -419,6 +442,8 @@
+@@ -419,6 +445,8 @@
        ts4_sum <= '0;
        tsi_sum <= '0;
        result_class <= 3'd0;
@@ -115,7 +118,7 @@ diff -ruN a/model/cpr_control_model.sv b/model/cpr_control_model.sv
      end
      else begin
        cfg_req_sync <= {cfg_req_sync[0], cfg_req};
-@@ -492,9 +517,11 @@
+@@ -492,9 +520,11 @@
  
        // class decision and results
        if (have_boundary && boundary_offset == WORDS_END)

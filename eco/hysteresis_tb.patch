@@ -1,6 +1,6 @@
 diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
---- a/tb/isabela_cpr_tb.sv	2026-12-20 13:12:03.436623583 +0000
-+++ b/tb/isabela_cpr_tb.sv	2026-12-20 13:12:03.698659142 +0000
+--- a/tb/isabela_cpr_tb.sv	2026-12-20 13:19:31.147320044 +0000
++++ b/tb/isabela_cpr_tb.sv	2026-12-20 13:19:38.168524117 +0000
 @@ -216,7 +216,7 @@
    endfunction
  
@@ -155,7 +155,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
      apb_write(CTRL, 32'h0000_0000);
      expect_read(CTRL, 32'h0000_0A00, "CTRL all zeros, exponent raised to 10");
      apb_write(CTRL, ctrl_word(1, 1, 5, 9));
-@@ -1421,6 +1483,278 @@
+@@ -1421,6 +1483,369 @@
      poll_status(32'h77, 32'h00, 10, "class 0 for noise only");
    endtask
  
@@ -431,10 +431,101 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
 +    check_classes(4, 7168, 10, 3, 3, "in the band below t2 with the bits kept");
 +  endtask
 +
++  // Class that the decision gives interval first at the default thresholds with bits p0 to p6, and the bits it writes
++  function automatic int decide_class(input int first, input int exponent, input int hyst, input logic [6:0] bits,
++                                      output logic [6:0] passed);
++    longint a;
++    longint f;
++    longint c;
++    int     t;
++    int     count;
++    logic signed [127:0] g;
++    logic signed [127:0] u;
++    interval_terms(first, exponent, a, f, c);
++    g = 128'(16 * a * a - c * f);
++    if (a == 0 || g < 0) begin
++      passed = '0;
++      return 0;
++    end
++    if (128'sd32 * g >= 128'sd174 * 128'(a * a)) begin
++      passed = '1;
++      return 7;
++    end
++    count = 0;
++    for (int j = 0; j < 7; j++) begin
++      t = thresh_default[j];
++      if (bits[j])
++        u = 128'(t - t * hyst / 64);
++      else
++        u = 128'(t + t * hyst / 64 > 4095 ? 4095 : t + t * hyst / 64);
++      passed[j] = 128'sd32 * g * (128'sd16 + u) * (128'sd16 + u) >= 128'sd174 * u * u * 128'(a * a);
++      count += int'(passed[j]);
++    end
++    return count;
++  endfunction
++
++  task automatic test_hyst_sparse();
++    logic [6:0] bits;
++    logic [6:0] unused;
++    int     first_class;
++    int     sparse_class;
++    int     kept_class;
++    int     ones_class;
++    longint nv;
++    longint a;
++    longint f;
++    longint c;
++
++    // Interval 1 at 2^10 frames sets the bits. Intervals of 2^12 frames all through would outlast the watchdog,
++    // so only the sparse interval 2 takes exponent 12 and interval 3 returns to 10.
++    start_hysteresis(15, BAND_HIGH_DB);
++    wait_frame(700);
++    apb_write(CTRL, ctrl_word(1, 1, 0, 12, 15));
++    wait_frame(INTERVAL - 8);
++    traffic_on = 1'b0;
++    wait_frame(INTERVAL + 40);
++    first_class = decide_class(0, 10, 15, 7'h00, bits);
++    if (first_class == decide_class(0, 10, 15, 7'h7F, unused))
++      report_error("interval 1 lies outside the band of every threshold, so its bits are not tested");
++    expect_classes(1, first_class, first_class, "in the band of t2 with the bits cleared");
++    $display("bits after interval 1: %07b", bits);
++
++    // three accepted frames in interval 2, so F = NV >> 2 is 0
++    wait_frame(INTERVAL + 700);
++    apb_write(CTRL, ctrl_word(1, 1, 0, 10, 15));
++    wait_frame(3000);
++    traffic_on = 1'b1;
++    wait_cycles(3);
++    traffic_on = 1'b0;
++    wait_frame(3100);
++    nv = 0;
++    for (int n = 1; n < 5; n++)
++      nv += bucket_nv[n];
++    interval_terms(1, 12, a, f, c);
++    if (nv == 0 || f != 0)
++      report_error($sformatf("interval 2 has NV %0d and F %0d, expected NV of 1 to 3 and F = 0", nv, f));
++    if (a == 0)
++      report_error("interval 2 has A = 0, so its class does not show the rule of release 1.0");
++    sparse_class = (a == 0) ? 0 : 7;
++    wait_frame(5 * INTERVAL);
++    traffic_on = 1'b1;
++    check_classes(2, 5 * INTERVAL, 12, sparse_class, sparse_class, "F = 0 decided as in release 1.0");
++    check_interval(1, 4, "interval with F = 0");
++
++    // the bits of interval 1 hold t2 above the estimate, where all-ones bits would pass it
++    wait_frame(6 * INTERVAL + 40);
++    kept_class = decide_class(5, 10, 15, bits, unused);
++    ones_class = decide_class(5, 10, 15, 7'h7F, unused);
++    $display("interval 3: class %0d with the bits of interval 1, %0d with every bit set", kept_class, ones_class);
++    if (kept_class == ones_class)
++      report_error("interval 3 gives the same class with every bit set, so the kept bits are not tested");
++    check_classes(3, 6 * INTERVAL, 10, kept_class, kept_class, "bits of interval 1 kept through F = 0");
++  endtask
++
    // MAIN
    string test_name;
    int seed;
-@@ -1434,7 +1768,7 @@
+@@ -1434,7 +1859,7 @@
      aux_state = mix64(signal_state ^ 64'h5555_AAAA_5555_AAAA);
      for (int b = 0; b < BLOCKS; b++)
        crossings[b] = 0;
@@ -443,7 +534,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
        bucket_nv[n] = 0;
        bucket_s2[n] = 0;
        bucket_s4[n] = 0;
-@@ -1450,6 +1784,13 @@
+@@ -1450,6 +1875,14 @@
        "crossings": test_crossings();
        "apb_map": test_apb_map();
        "snr_edges": test_snr_edges();
@@ -454,6 +545,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
 +      "hyst_manual": test_hyst_manual();
 +      "hyst_reset_dsp": test_hyst_reset_dsp();
 +      "hyst_reset_apb": test_hyst_reset_apb();
++      "hyst_sparse": test_hyst_sparse();
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
  
