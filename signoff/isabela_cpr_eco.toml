@@ -165,10 +165,6 @@ sources.VSS = [
 # that hold its bits, the APB registers, the control and the configuration crossing, which is wider. Every other
 # module is as released, and the release's own run drew its mutants over all of them.
 [[mutants.keep]]
-module = "cpr_accept_pipe"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "cpr_acceptance"
 reason = "unchanged since release 1.0"
 
@@ -177,23 +173,7 @@ module = "cpr_announce"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "cpr_announce_rx"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_block_cordic"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_block_sum"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "cpr_clock_gate"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_exchange"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
@@ -202,18 +182,6 @@ reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "cpr_reset_sync"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_sample_cordic"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_sample_power"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_slot_bus"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
@@ -226,30 +194,6 @@ reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "cpr_tile"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_tile_stats"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_tile_timebase"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_unit_vector"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_unwrap"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_window"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "isabela_cpr"
 reason = "unchanged since release 1.0"
 
 # RELEASE 1.1

@@ -45,22 +45,25 @@ set removed [lmap name [dict keys $released] { expr {[dict exists $kept $name] ?
 puts "Netlist: $changed nets changed, [llength $added] cells added, [llength $removed] removed"
 
 # PORT BUFFERS
-# Every released input reaches its logic through its port buffer. A new reader that the netlist change put on the
-# port's own net moves behind that buffer.
+# Every released input reaches its logic through a buffer. A new reader that the netlist change put on the port's
+# own net moves behind that released buffer.
 set behind 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
   set buffer ""
+  set readers {}
   foreach iterm [$net getITerms] {
-    if {[string match port_* [[$iterm getInst] getName]]} {
-      set buffer [$iterm getInst]
+    set inst [$iterm getInst]
+    if {![dict exists $released [$inst getName]]} {
+      lappend readers $iterm
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set buffer $inst
     }
   }
-  if {$buffer eq ""} continue
+  if {$buffer eq "" || ![llength $readers]} continue
   set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $buffer || ![$iterm isInputSignal]} continue
+  foreach iterm $readers {
     $iterm disconnect
     $iterm connect $output
     incr behind
