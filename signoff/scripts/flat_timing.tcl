@@ -165,7 +165,7 @@ if {[info exists ::env(TIMING_PATHS)]} {
   foreach side $flat(checked) {
     with_output_to_variable text {report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
       -sort_by_slack -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 2}
-    if {![regexp {Startpoint: (\S+).*?Endpoint: (\S+)} $text -> from to]} {
+    if {![regexp {Startpoint: (\S+)} $text -> from] || ![regexp {Endpoint: (\S+)} $text -> to]} {
       fail "no $side path to report in $flat(mode) at $flat(corner)"
     }
     puts $report $text
