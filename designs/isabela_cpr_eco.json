@@ -76,14 +76,9 @@
       "+test=crossings +seed=6",
       "+test=apb_map +seed=7",
       "+test=snr_edges +seed=8",
-      "+test=hyst_dither +seed=9",
-      "+test=hyst_limits +seed=10",
-      "+test=hyst_order +seed=11",
-      "+test=hyst_change +seed=12",
-      "+test=hyst_manual +seed=13",
-      "+test=hyst_reset_dsp +seed=14",
-      "+test=hyst_reset_apb +seed=15",
-      "+test=hyst_sparse +seed=16"
+      "+test=hyst_dither,hyst_order,hyst_limits +seed=9",
+      "+test=hyst_change,hyst_manual,hyst_sparse +seed=13",
+      "+test=hyst_reset_dsp,hyst_reset_apb +seed=15"
     ]
   },
   "spec": "doc/plan.rst",

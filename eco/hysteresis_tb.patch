@@ -1,7 +1,21 @@
 diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
---- a/tb/isabela_cpr_tb.sv	2026-12-20 13:19:31.147320044 +0000
-+++ b/tb/isabela_cpr_tb.sv	2026-12-20 13:19:38.168524117 +0000
-@@ -216,7 +216,7 @@
+--- a/tb/isabela_cpr_tb.sv	2026-12-20 14:04:25.434916825 +0000
++++ b/tb/isabela_cpr_tb.sv	2026-12-20 14:04:25.678143595 +0000
+@@ -144,8 +144,13 @@
+ 
+   always @(posedge clk_dsp) cycle <= cycle + 1;
+ 
++  // Each test moves the deadline to WATCHDOG_NS after its own start.
++  realtime watchdog_due = WATCHDOG_NS;
++
+   initial begin
+     #(WATCHDOG_NS);
++    while (watchdog_due - $realtime > 0.001)
++      #(watchdog_due - $realtime);
+     $display("ERROR watchdog: run still going at %0.1f ns", $realtime);
+     $display("BENCH FAIL");
+     $finish;
+@@ -216,7 +221,7 @@
    endfunction
  
    // STIMULUS SETTINGS
@@ -10,7 +24,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
    typedef enum int {GAPS_NONE, GAPS_17, GAPS_BY_FRAME} gaps_t;
  
    signal_t signal_kind = SIGNAL_QAM;
-@@ -338,6 +338,15 @@
+@@ -338,6 +343,15 @@
            for (int k = 0; k < 4; k++)
              sample[k] = quantise(NOISE_ONLY_SIGMA * signal_gauss());
          end
@@ -26,7 +40,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
          default: begin
            for (int k = 0; k < 4; k++)
              sample[k] = 0;
-@@ -546,9 +555,10 @@
+@@ -546,9 +560,10 @@
    real   worst_frame [2] = '{0.0, 0.0};
  
    // statistics of accepted frames by interval, intervals of 2^10 frames
@@ -40,7 +54,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
  
    function automatic real magnitude(input real value);
      return value < 0.0 ? -value : value;
-@@ -659,7 +669,7 @@
+@@ -659,7 +674,7 @@
        valid_count[n]++;
        if (hist_track[h] && hist_kind[(h + DEPTH - 1) % DEPTH] == hist_kind[h] && hist_kind[(h + 1) % DEPTH] == hist_kind[h])
          track(n, h, phase);
@@ -49,7 +63,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
          bucket_nv[hist_frame[h] >> 10]++;
          bucket_s2[hist_frame[h] >> 10] += hist_p2[h];
          bucket_s4[hist_frame[h] >> 10] += hist_p4[h];
-@@ -711,6 +721,7 @@
+@@ -711,6 +726,7 @@
    // APB MASTER
    real apb_free_time = -1.0;
    real reset_asserted_at = 0.0;
@@ -57,7 +71,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
  
    task automatic apb_begin(input bit write, input logic [11:0] address, input logic [31:0] data);
      if ($realtime != apb_free_time) begin
-@@ -813,8 +824,9 @@
+@@ -813,8 +829,9 @@
                                  '{63, 52, 40, 30, 22}, '{63, 46, 32, 20, 0}, '{63, 40, 24, 12, 0},
                                  '{63, 32, 14, 0, 0}, '{63, 20, 0, 0, 0}};
  
@@ -69,7 +83,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
    endfunction
  
    function automatic logic [31:0] row_word(input int w0, input int w1, input int w2, input int w3, input int w4);
-@@ -958,6 +970,53 @@
+@@ -958,6 +975,53 @@
      $display("interval from frame %0d: NV %0d TS2 %0d TS4 %0d TSI %0d", 1024 * first, nv, s2, s4, si);
    endtask
  
@@ -123,7 +137,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
    // TESTS
    task automatic test_workload();
      int active_a;
-@@ -1057,7 +1116,9 @@
+@@ -1057,7 +1121,9 @@
      logic error;
      real edge_time;
      apb_begin(1'b0, address, 32'h0);
@@ -134,7 +148,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
      if (length > 0) begin
        while (edge_time - $realtime > (real'(length) + 1.5) * period_ns)
          @(negedge clk_dsp);
-@@ -1073,9 +1134,10 @@
+@@ -1073,9 +1139,10 @@
        report_error("could not place the release of rst_dsp_n before the APB edge");
      rst_dsp_n = 1'b1;
      note_dsp_release();
@@ -146,7 +160,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
    endtask
  
    task automatic test_reset_apb();
-@@ -1328,7 +1390,7 @@
+@@ -1328,7 +1395,7 @@
  
      // every field all ones and all zeros
      apb_write(CTRL, 32'hFFFF_FFFF);
@@ -155,10 +169,13 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
      apb_write(CTRL, 32'h0000_0000);
      expect_read(CTRL, 32'h0000_0A00, "CTRL all zeros, exponent raised to 10");
      apb_write(CTRL, ctrl_word(1, 1, 5, 9));
-@@ -1421,6 +1483,369 @@
+@@ -1421,44 +1488,491 @@
      poll_status(32'h77, 32'h00, 10, "class 0 for noise only");
    endtask
  
+-  // MAIN
+-  string test_name;
+-  int seed;
 +  // HYSTERESIS
 +  // The tests below take intervals of 2^10 frames of the balanced signal. Its estimate reads within 0.4 dB of snr_db
 +  // from 13 to 19 dB and 1 dB above it at 11 dB, with a deviation of 0.15 dB near 14 dB and 0.3 dB near 16 dB. The
@@ -193,7 +210,13 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
 +    traffic_from = 40;
 +    traffic_on = 1'b1;
 +  endtask
-+
+ 
+-  initial begin
+-    if (!$value$plusargs("test=%s", test_name))
+-      test_name = "workload";
+-    if (!$value$plusargs("seed=%d", seed))
+-      seed = 1;
+-    signal_state = mix64(64'(seed) * 64'd7919 + 64'd17);
 +  task automatic test_hyst_dither();
 +    real level [7] = '{ABOVE_BAND_DB, BAND_LOW_DB, BAND_HIGH_DB, BAND_LOW_DB, BELOW_BAND_DB, BAND_HIGH_DB, ABOVE_BAND_DB};
 +    bit  above_t2 [7] = '{1, 0, 1, 0, 0, 1, 1};
@@ -522,30 +545,147 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
 +    check_classes(3, 6 * INTERVAL, 10, kept_class, kept_class, "bits of interval 1 kept through F = 0");
 +  endtask
 +
-   // MAIN
-   string test_name;
-   int seed;
-@@ -1434,7 +1859,7 @@
++  // PER-TEST STATE
++  function automatic void reset_test_state(input int run_seed);
++    signal_state = mix64(64'(run_seed) * 64'd7919 + 64'd17);
      aux_state = mix64(signal_state ^ 64'h5555_AAAA_5555_AAAA);
++    gauss_spare = 0.0;
++    gauss_ready = 1'b0;
++
++    signal_kind = SIGNAL_QAM;
++    gap_rule = GAPS_NONE;
++    traffic_on = 1'b0;
++    traffic_from = 0;
++    snr_db = 25.0;
++    slope = 0.0;
++    wiener = 0.0;
++    carrier = 0.0;
++    carrier_in_gaps = 1'b0;
++    gap_at_crossing = 1'b0;
++    idle_left = 0;
++    gap_count = 0;
++    rebase_request = 1'b1;
++    kind_from = '{NEVER, NEVER, NEVER, NEVER};
++    kind_of = '{SIGNAL_QAM, SIGNAL_QAM, SIGNAL_QAM, SIGNAL_QAM};
++    pattern_from = NEVER;
++    long_gap_from = NEVER;
++    long_gap_to = NEVER;
++    replay_save_frame = NEVER;
++    replay_load_frame = NEVER;
++    replay_snr_db = 15.0;
++    replay_carrier = 0.02;
++
++    last_block_phase = 0.0;
++    last_block_known = 1'b0;
++    previous_valid = 1'b0;
++    first_traffic_cycle = -1;
      for (int b = 0; b < BLOCKS; b++)
        crossings[b] = 0;
 -    for (int n = 0; n < 8; n++) begin
++    crossings_at_gaps = 0;
++    latch_named = -1;
++    rows_near_latch = 0;
++
++    for (int n = 0; n < 2; n++) begin
++      stream_live[n] = 1'b0;
++      hold_until[n] = NEVER;
++      first_valid_cycle[n] = -1;
++      valid_count[n] = 0;
++      live_cycles[n] = 0;
++      restart_count[n] = 0;
++      needs_base[n] = 1'b1;
++      base_offset[n] = 0.0;
++      tracked_frames[n] = 0;
++      worst_block[n] = 0.0;
++      worst_frame[n] = 0.0;
++    end
++    track_full_turn = 1'b0;
++
 +    for (int n = 0; n < BUCKETS; n++) begin
        bucket_nv[n] = 0;
        bucket_s2[n] = 0;
        bucket_s4[n] = 0;
-@@ -1450,6 +1875,14 @@
-       "crossings": test_crossings();
-       "apb_map": test_apb_map();
-       "snr_edges": test_snr_edges();
-+      "hyst_dither": test_hyst_dither();
-+      "hyst_limits": test_hyst_limits();
-+      "hyst_order": test_hyst_order();
-+      "hyst_change": test_hyst_change();
-+      "hyst_manual": test_hyst_manual();
-+      "hyst_reset_dsp": test_hyst_reset_dsp();
-+      "hyst_reset_apb": test_hyst_reset_apb();
-+      "hyst_sparse": test_hyst_sparse();
-       default: report_error($sformatf("unknown test %s", test_name));
-     endcase
+     end
+-    $display("test %s seed %0d, clk_dsp period %0.4f ns", test_name, seed, period_ns);
++  endfunction
  
+-    case (test_name)
+-      "workload": test_workload();
+-      "reset_dsp": test_reset_dsp();
+-      "reset_apb": test_reset_apb();
+-      "gaps": test_gaps();
+-      "class_switch": test_class_switch();
+-      "crossings": test_crossings();
+-      "apb_map": test_apb_map();
+-      "snr_edges": test_snr_edges();
+-      default: report_error($sformatf("unknown test %s", test_name));
+-    endcase
++  // MAIN
++  string test_list;
++  string test_name;
++  string test_names [$];
++  int seed;
++
++  initial begin
++    int start;
++
++    if (!$value$plusargs("test=%s", test_list))
++      test_list = "workload";
++    if (!$value$plusargs("seed=%d", seed))
++      seed = 1;
++    start = 0;
++    for (int k = 0; k <= test_list.len(); k++)
++      if (k == test_list.len() || test_list[k] == ",") begin
++        test_names.push_back(test_list.substr(start, k - 1));
++        start = k + 1;
++      end
++
++    foreach (test_names[t]) begin
++      test_name = test_names[t];
++
++      // later tests start from a reset with no traffic
++      if (t > 0) begin
++        traffic_on = 1'b0;
++        assert_dsp_reset();
++      end
++      reset_test_state(seed);
++      watchdog_due = $realtime + WATCHDOG_NS;
++      $display("test %s seed %0d, clk_dsp period %0.4f ns", test_name, seed, period_ns);
++
++      case (test_name)
++        "workload": test_workload();
++        "reset_dsp": test_reset_dsp();
++        "reset_apb": test_reset_apb();
++        "gaps": test_gaps();
++        "class_switch": test_class_switch();
++        "crossings": test_crossings();
++        "apb_map": test_apb_map();
++        "snr_edges": test_snr_edges();
++        "hyst_dither": test_hyst_dither();
++        "hyst_limits": test_hyst_limits();
++        "hyst_order": test_hyst_order();
++        "hyst_change": test_hyst_change();
++        "hyst_manual": test_hyst_manual();
++        "hyst_reset_dsp": test_hyst_reset_dsp();
++        "hyst_reset_apb": test_hyst_reset_apb();
++        "hyst_sparse": test_hyst_sparse();
++        default: report_error($sformatf("unknown test %s", test_name));
++      endcase
++
++      wait_cycles(30);
++      for (int n = 0; n < 2; n++)
++        $display("%s: %0d dr_valid, %0d starts, %0d frames tracked, worst block %0.4f turn, worst frame %0.4f turn rms",
++                 stream_name[n], valid_count[n], restart_count[n], tracked_frames[n], worst_block[n], worst_frame[n]);
++      if (valid_count[0] == 0 && test_name != "apb_map")
++        report_error($sformatf("no dr_valid in the whole of test %s", test_name));
++    end
+ 
+-    wait_cycles(30);
+-    for (int n = 0; n < 2; n++)
+-      $display("%s: %0d dr_valid, %0d starts, %0d frames tracked, worst block %0.4f turn, worst frame %0.4f turn rms",
+-               stream_name[n], valid_count[n], restart_count[n], tracked_frames[n], worst_block[n], worst_frame[n]);
+-    if (valid_count[0] == 0 && test_name != "apb_map")
+-      report_error("no dr_valid in the whole run");
+     $display("FIGURE cycles %0d", cycle);
+     if (errors == 0)
+       $display("BENCH PASS");
