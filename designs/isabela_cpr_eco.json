@@ -78,7 +78,8 @@
       "+test=snr_edges +seed=8",
       "+test=hyst_dither,hyst_order,hyst_limits +seed=9",
       "+test=hyst_change,hyst_manual,hyst_sparse +seed=13",
-      "+test=hyst_reset_dsp,hyst_reset_apb +seed=15"
+      "+test=hyst_reset_dsp,hyst_reset_apb +seed=15",
+      "+test=engine_start,increment_sum +seed=17"
     ]
   },
   "spec": "doc/plan.rst",

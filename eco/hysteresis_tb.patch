@@ -1,6 +1,6 @@
 diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
---- a/tb/isabela_cpr_tb.sv	2026-12-20 14:04:25.434916825 +0000
-+++ b/tb/isabela_cpr_tb.sv	2026-12-20 14:04:25.678143595 +0000
+--- a/tb/isabela_cpr_tb.sv	2026-12-20 14:55:04.946070314 +0000
++++ b/tb/isabela_cpr_tb.sv	2026-12-20 14:55:04.949015870 +0000
 @@ -144,8 +144,13 @@
  
    always @(posedge clk_dsp) cycle <= cycle + 1;
@@ -24,7 +24,24 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
    typedef enum int {GAPS_NONE, GAPS_17, GAPS_BY_FRAME} gaps_t;
  
    signal_t signal_kind = SIGNAL_QAM;
-@@ -338,6 +343,15 @@
+@@ -225,6 +230,7 @@
+   int      traffic_from = 0;          // first frame number that may carry traffic
+   real     snr_db = 25.0;             // Es/N0 per polarization
+   real     slope = 0.0;               // frequency offset, turns per symbol
++  real     block_step = 0.0;          // phase step at the start of every block, turns
+   real     wiener = 0.0;              // phase noise deviation, turns per symbol
+   real     carrier = 0.0;             // carrier phase in turns, unwrapped
+   bit      carrier_in_gaps = 1'b0;    // empty cycles use up symbols of the carrier
+@@ -312,6 +318,8 @@
+           if (wiener > 0.0)
+             carrier += wiener * signal_gauss();
+           carrier += slope;
++          if (s % 4 == 0)
++            carrier += block_step;
+           bits = signal_bits();
+           cosine = $cos(TWO_PI * carrier);
+           sine = $sin(TWO_PI * carrier);
+@@ -338,6 +346,15 @@
            for (int k = 0; k < 4; k++)
              sample[k] = quantise(NOISE_ONLY_SIGMA * signal_gauss());
          end
@@ -40,7 +57,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
          default: begin
            for (int k = 0; k < 4; k++)
              sample[k] = 0;
-@@ -546,9 +560,10 @@
+@@ -546,9 +563,10 @@
    real   worst_frame [2] = '{0.0, 0.0};
  
    // statistics of accepted frames by interval, intervals of 2^10 frames
@@ -54,7 +71,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
  
    function automatic real magnitude(input real value);
      return value < 0.0 ? -value : value;
-@@ -659,7 +674,7 @@
+@@ -659,7 +677,7 @@
        valid_count[n]++;
        if (hist_track[h] && hist_kind[(h + DEPTH - 1) % DEPTH] == hist_kind[h] && hist_kind[(h + 1) % DEPTH] == hist_kind[h])
          track(n, h, phase);
@@ -63,7 +80,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
          bucket_nv[hist_frame[h] >> 10]++;
          bucket_s2[hist_frame[h] >> 10] += hist_p2[h];
          bucket_s4[hist_frame[h] >> 10] += hist_p4[h];
-@@ -711,6 +726,7 @@
+@@ -711,6 +729,7 @@
    // APB MASTER
    real apb_free_time = -1.0;
    real reset_asserted_at = 0.0;
@@ -71,7 +88,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
  
    task automatic apb_begin(input bit write, input logic [11:0] address, input logic [31:0] data);
      if ($realtime != apb_free_time) begin
-@@ -813,8 +829,9 @@
+@@ -813,8 +832,9 @@
                                  '{63, 52, 40, 30, 22}, '{63, 46, 32, 20, 0}, '{63, 40, 24, 12, 0},
                                  '{63, 32, 14, 0, 0}, '{63, 20, 0, 0, 0}};
  
@@ -83,7 +100,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
    endfunction
  
    function automatic logic [31:0] row_word(input int w0, input int w1, input int w2, input int w3, input int w4);
-@@ -958,6 +975,53 @@
+@@ -958,6 +978,53 @@
      $display("interval from frame %0d: NV %0d TS2 %0d TS4 %0d TSI %0d", 1024 * first, nv, s2, s4, si);
    endtask
  
@@ -137,7 +154,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
    // TESTS
    task automatic test_workload();
      int active_a;
-@@ -1057,7 +1121,9 @@
+@@ -1057,7 +1124,9 @@
      logic error;
      real edge_time;
      apb_begin(1'b0, address, 32'h0);
@@ -148,7 +165,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
      if (length > 0) begin
        while (edge_time - $realtime > (real'(length) + 1.5) * period_ns)
          @(negedge clk_dsp);
-@@ -1073,9 +1139,10 @@
+@@ -1073,9 +1142,10 @@
        report_error("could not place the release of rst_dsp_n before the APB edge");
      rst_dsp_n = 1'b1;
      note_dsp_release();
@@ -160,7 +177,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
    endtask
  
    task automatic test_reset_apb();
-@@ -1328,7 +1395,7 @@
+@@ -1328,7 +1398,7 @@
  
      // every field all ones and all zeros
      apb_write(CTRL, 32'hFFFF_FFFF);
@@ -169,7 +186,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
      apb_write(CTRL, 32'h0000_0000);
      expect_read(CTRL, 32'h0000_0A00, "CTRL all zeros, exponent raised to 10");
      apb_write(CTRL, ctrl_word(1, 1, 5, 9));
-@@ -1421,44 +1488,491 @@
+@@ -1421,44 +1491,700 @@
      poll_status(32'h77, 32'h00, 10, "class 0 for noise only");
    endtask
  
@@ -545,6 +562,211 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
 +    check_classes(3, 6 * INTERVAL, 10, kept_class, kept_class, "bits of interval 1 kept through F = 0");
 +  endtask
 +
++  // CONFIGURATION COPY OF THE MODEL
++  // Cycle M of the bench starts at the rising edge of clk_dsp that sets cycle to M.
++  realtime dsp_rise = 0.0;
++  realtime request_time = -1.0;
++  logic    request_before = 1'b0;
++  int      copy_cycle = -1;
++  longint  copy_frame = -1;
++  logic [$bits(model.u_control.dsp_cfg)-1:0] copy_before;
++
++  always @(posedge clk_dsp)
++    dsp_rise = $realtime;
++
++  always @(posedge pclk) begin
++    #0.5;
++    if (model.u_control.cfg_req !== request_before)
++      request_time = $realtime - 0.5;
++    request_before = model.u_control.cfg_req;
++  end
++
++  always @(negedge clk_dsp) begin
++    if (model.u_control.dsp_cfg !== copy_before) begin
++      copy_cycle = cycle;
++      copy_frame = model.u_control.frame_index;
++    end
++    copy_before = model.u_control.dsp_cfg;
++  end
++
++  // First cycle that starts after time, counted from the last rising edge of clk_dsp
++  function automatic int cycle_after(input realtime time_ns);
++    return cycle + int'($floor((time_ns - dsp_rise) / period_ns)) + 1;
++  endfunction
++
++  function automatic realtime rise_of(input int target);
++    return dsp_rise + real'(target - cycle) * period_ns;
++  endfunction
++
++  // Pick the pclk edge whose request toggle makes the copy land in cycle target, after the given number of clk_dsp
++  // edges. The edge must clear the clk_dsp edges by 0.1 ns, so that neither simulator nor model meets a race.
++  function automatic bit request_edge(input int target, input int sync_edges, output realtime edge_time);
++    realtime early;
++    realtime late;
++    early = rise_of(target - sync_edges) + 0.1;
++    late = rise_of(target - sync_edges + 1) - 0.1;
++    edge_time = pclk_rise + 10.0 * $ceil((early - pclk_rise) / 10.0);
++    return edge_time < late;
++  endfunction
++
++  // Class at hyst 0 of the interval that starts with bucket first
++  function automatic int plain_class(input int first, input int thresholds [7]);
++    int count;
++    count = 0;
++    for (int j = 0; j < 7; j++)
++      count += int'(reaches(first, 10, thresholds[j]));
++    return count;
++  endfunction
++
++  // The decision of interval n takes the thresholds of cycle Bn + 100. A new t6 is timed to reach the clk_dsp copy in
++  // cycle Bn + 101, so that a decision started a cycle late would count it.
++  task automatic test_engine_start();
++    localparam int ATTEMPTS = 3;
++    int      thresholds [7];
++    int      release_cycle;
++    int      start_offset;
++    int      request_edges;
++    int      sync_edges;
++    int      target;
++    int      expected;
++    int      written;
++    int      in_force;
++    int      class_old;
++    int      class_new;
++    bit      landed;
++    bit      wrote;
++    realtime reference;
++    realtime edge_time;
++
++    // FIRST START, TO MEASURE THE CROSSING
++    rst_dsp_n = 1'b0;
++    presetn = 1'b0;
++    repeat (3) @(posedge pclk);
++    #2.0;
++    presetn = 1'b1;
++    repeat (2) @(posedge pclk);
++    pready_compare = 1'b1;
++    apb_write(CTRL, ctrl_word(1, 1, 0, 10, 0));
++    release_dsp_reset();
++    release_cycle = cycle;
++    poll_status(32'h100, 32'h100, 12, "ready after the first release");
++    @(negedge clk_dsp);
++    start_offset = cycle - int'(model.u_control.frame_index) - release_cycle;
++
++    @(posedge pclk);
++    reference = $realtime;
++    apb_write(thresh_address(6), 32'd4095);
++    wait_cycles(60);
++    request_edges = $rtoi((request_time - reference) / 10.0 + 0.5);
++    sync_edges = copy_cycle - cycle_after(request_time) + 1;
++    $display("request toggled %0d pclk edges after the write started, copy %0d clk_dsp edges later, T = 0 %0d cycles after the release",
++             request_edges, sync_edges, start_offset);
++    if (request_time < reference || copy_cycle < 0 || sync_edges < 1)
++      report_error("the write of THRESH6 did not reach the clk_dsp copy of the model");
++
++    // SECOND START, PLACED SO THAT A PCLK EDGE MEETS CYCLE B1 + 101
++    assert_dsp_reset();
++    release_cycle = cycle + 40;
++    while (!request_edge(release_cycle + start_offset + INTERVAL + 101, sync_edges, edge_time))
++      release_cycle++;
++    while (cycle < release_cycle)
++      @(negedge clk_dsp);
++    rst_dsp_n = 1'b1;
++    note_dsp_release();
++    signal_kind = SIGNAL_BALANCED;
++    snr_db = ABOVE_T2_DB;
++    traffic_from = 40;
++    traffic_on = 1'b1;
++    wait_frame(100);
++    @(negedge clk_dsp);
++    if (cycle - int'(model.u_control.frame_index) != release_cycle + start_offset)
++      report_error("T = 0 of the second start is not where the first start put it");
++
++    // TIMED WRITES, REPEATED UNTIL ONE LANDS IN CYCLE BN + 101
++    for (int j = 0; j < 7; j++)
++      thresholds[j] = thresh_default[j];
++    in_force = 4095;
++    written = 0;
++    landed = 1'b0;
++    for (int n = 1; n <= ATTEMPTS && !landed; n++) begin
++      @(negedge clk_dsp);
++      target = cycle + INTERVAL * n + 101 - int'(model.u_control.frame_index);
++      wrote = 1'b0;
++      if (request_edge(target, sync_edges, edge_time)) begin
++        while ($realtime < edge_time - 10.0 * request_edges - 0.01)
++          @(posedge pclk);
++        if ($realtime > edge_time - 10.0 * request_edges + 0.01)
++          report_error("the timed write of THRESH6 started late");
++        apb_write(thresh_address(6), 32'(written));
++        wrote = 1'b1;
++        wait_frame(INTERVAL * n + 110);
++        $display("interval %0d: THRESH6 %0d reached the clk_dsp copy in cycle B%0d + %0d", n, written, n,
++                 copy_frame - INTERVAL * n);
++        if (copy_frame == INTERVAL * n + 101) begin
++          landed = 1'b1;
++          thresholds[6] = 0;
++          class_new = plain_class(n - 1, thresholds);
++          thresholds[6] = 4095;
++          class_old = plain_class(n - 1, thresholds);
++          if (class_new == class_old)
++            report_error($sformatf("interval %0d gives class %0d with t6 at 0 and at 4095, so the timing is not tested",
++                                   n, class_old));
++        end
++        if (copy_frame <= INTERVAL * n + 100)
++          in_force = written;
++      end
++      thresholds[6] = in_force;
++      expected = plain_class(n - 1, thresholds);
++      expect_classes(n, expected, expected, $sformatf("THRESH6 %0d in cycle B%0d + 100", in_force, n));
++      if (wrote) begin
++        in_force = written;
++        written = 4095 - written;
++      end
++    end
++    if (!landed)
++      report_error($sformatf("no write of THRESH6 reached the clk_dsp copy in cycle Bn + 101 in %0d intervals",
++                             ATTEMPTS));
++  endtask
++
++  // SLOTS WITH AN INCREMENT SUM OF 2^32 OR MORE
++  // Counted on the fifth statistics word of every slot that the model's control adds.
++  int increment_high_words = 0;
++
++  always @(negedge clk_dsp) begin
++    longint offset;
++    if (model.u_control.have_boundary === 1'b1) begin
++      offset = model.u_control.boundary_offset;
++      if (offset >= 20 && offset < 100 && (offset - 20) % 5 == 4 && model.u_control.tile_st[7:0] !== 8'd0)
++        increment_high_words++;
++    end
++  end
++
++  // A carrier step of 0.11 turn at every block makes each tile's SI near 5.7 * 10^9 over an interval, so the fifth
++  // word of every slot is nonzero. The window of the manual class 7 is cut to its own block, because a neighbour
++  // half a turn away in the fourth power would pull the estimate and shrink the increments. At 17 dB the tracking
++  // checks stay off.
++  task automatic test_increment_sum();
++    logic [31:0] high;
++    logic        error;
++
++    start_up(ctrl_word(1, 0, 7, 10));
++    apb_write(row_l_address(7), 32'd0);
++    snr_db = 17.0;
++    block_step = 0.11;
++    traffic_from = 40;
++    traffic_on = 1'b1;
++
++    wait_frame(INTERVAL + 560);
++    poll_intcnt(1, 10);
++    check_interval(0, 1, "carrier steps of 0.11 turn");
++    apb_read(INC_HIGH, high, error);
++    $display("slots with an increment sum of 2^32 or more: %0d", increment_high_words);
++    if (increment_high_words == 0)
++      report_error("no slot reached an increment sum of 2^32, so the upper words of SI are not tested");
++    if (high == 32'd0)
++      report_error("TSI stayed below 2^32");
++  endtask
++
 +  // PER-TEST STATE
 +  function automatic void reset_test_state(input int run_seed);
 +    signal_state = mix64(64'(run_seed) * 64'd7919 + 64'd17);
@@ -558,6 +780,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
 +    traffic_from = 0;
 +    snr_db = 25.0;
 +    slope = 0.0;
++    block_step = 0.0;
 +    wiener = 0.0;
 +    carrier = 0.0;
 +    carrier_in_gaps = 1'b0;
@@ -585,6 +808,7 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
 +    crossings_at_gaps = 0;
 +    latch_named = -1;
 +    rows_near_latch = 0;
++    increment_high_words = 0;
 +
 +    for (int n = 0; n < 2; n++) begin
 +      stream_live[n] = 1'b0;
@@ -669,6 +893,8 @@ diff -ruN a/tb/isabela_cpr_tb.sv b/tb/isabela_cpr_tb.sv
 +        "hyst_reset_dsp": test_hyst_reset_dsp();
 +        "hyst_reset_apb": test_hyst_reset_apb();
 +        "hyst_sparse": test_hyst_sparse();
++        "engine_start": test_engine_start();
++        "increment_sum": test_increment_sum();
 +        default: report_error($sformatf("unknown test %s", test_name));
 +      endcase
 +
