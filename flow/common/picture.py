@@ -1,5 +1,6 @@
 # Draws a layout picture from a GDS in KLayout's batch mode.
-# klayout -zz -rd gds=FILE -rd png=FILE -rd width=PIXELS [-rd height=PIXELS] -r flow/common/picture.py
+# klayout -zz -rd gds=FILE -rd png=FILE -rd width=PIXELS [-rd height=PIXELS] [-rd region=X1,Y1,X2,Y2] -r flow/common/picture.py
+# The region, in um, draws a part of the layout alone.
 import pya
 
 gds = globals()["gds"]
@@ -33,6 +34,9 @@ while not iterator.at_end():
     iterator.next()
 
 box = layout.top_cell().bbox()
+if "region" in globals():
+    left, bottom, right, top = (float(value) for value in globals()["region"].split(","))
+    box = pya.DBox(left, bottom, right, top).to_itype(layout.dbu)
 height = int(globals().get("height", str(max(1, round(width * box.height() / box.width())))))
 view.zoom_box(box.to_dtype(layout.dbu))
 view.save_image(png, width, height)

@@ -100,7 +100,7 @@ $(ECO)/reports/final_%.done: $(ECO)/final.odb flow/isabela_cpr/report.tcl
 # VIEWS
 # The changed top's abstract, and its Liberty view and SPEF at each corner, each corner in a session of its own,
 # as for release 1.0. They go with the tile's views into a hand-off folder of release 1.1.
-.PHONY: eco-views eco-checks eco-top-checks eco-check-views eco-check-power
+.PHONY: eco-views eco-checks eco-top-checks eco-check-views eco-check-power eco-pictures
 
 ECO_VIEWS := $(ECO)/views
 ECO_HANDOFF := build/views_1.1
@@ -181,3 +181,16 @@ eco-top-checks: $(ECO)/final.def
 	  tail -1 $(ECO_CHECKS)/$$check.rpt; \
 	done; \
 	exit $$status
+
+# PICTURES
+# The control region of release 1.1, and the metal in it that differs from release 1.0, where the change lies.
+CONTROL_REGION := 0,0,40,147.42
+
+eco-pictures: runs/pictures/isabela_cpr_control_1.1.png runs/pictures/isabela_cpr_control_change.png
+
+runs/pictures/isabela_cpr_control_1.1.png: $(ECO)/final.gds flow/common/picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=300 -rd region=$(CONTROL_REGION) -r flow/common/picture.py
+
+runs/pictures/isabela_cpr_control_change.png: $(TOP)/final.gds $(ECO)/final.gds flow/common/difference.py
+	klayout -zz -rd before=$(TOP)/final.gds -rd after=$(ECO)/final.gds -rd png=$@ -rd width=300 \
+	  -rd region=$(CONTROL_REGION) -r flow/common/difference.py
