@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all views ci ci-top-function ci-tile signoff pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
+.PHONY: all views ci ci-top-function ci-tile signoff record pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
   tile-abstract tile-equivalence tile-early tile-clean FORCE
 
 all: tile-final tile-views tile-equivalence tile-early top-final views
@@ -249,17 +249,24 @@ ci-tile:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, release 1.0 and the ECO of release 1.1, then the sign-off command on each
-# under the release bars, one run at a time, and the project's own checks on both tops.
+# under the release bars, one run at a time, and the project's own checks on both tops. The release bars compare
+# the main figures with runs/signoff.csv, which make record writes in runs of its own after a change that moves them.
 SIGNOFF_THREADS ?= 14
+RECORDED ?= cpr_tile isabela_cpr isabela_cpr_eco
 
 signoff: all top-final eco-final eco-views
 	status=0; \
 	for config in cpr_tile isabela_cpr isabela_cpr_eco; do \
-	  $(SIGNOFF) run signoff/$$config.toml --release --record -j $(SIGNOFF_THREADS) || status=1; \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_THREADS) || status=1; \
 	done; \
 	$(MAKE) -k checks top-checks check-views check-power || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
+
+record: all top-final eco-final
+	for config in $(RECORDED); do \
+	  $(SIGNOFF) run signoff/$$config.toml --record -j $(SIGNOFF_THREADS) || exit 1; \
+	done
 
 # BAD INPUTS
 # Each of the project's own checks, run once on an input made bad on purpose (make bad-inputs).

@@ -30,3 +30,19 @@ isabela_cpr,synth_cells,8491
 isabela_cpr,throughput_gbd,136.026
 isabela_cpr,timed_endpoints,29092
 isabela_cpr,wire_length_um,185665
+isabela_cpr_eco,bench_cycles,2999
+isabela_cpr_eco,bench_latency_cycles,20
+isabela_cpr_eco,bench_symbols_per_cycle,128
+isabela_cpr_eco,cell_area_um2,2431.62
+isabela_cpr_eco,core_area_um2,137277
+isabela_cpr_eco,die_area_um2,142058
+isabela_cpr_eco,excepted_endpoints,2144
+isabela_cpr_eco,exceptions,22
+isabela_cpr_eco,hold_slack_ns,0.004916
+isabela_cpr_eco,max_delays_ns,5.941
+isabela_cpr_eco,period_ns,0.941
+isabela_cpr_eco,power_mw,290.835
+isabela_cpr_eco,setup_slack_ns,0.036861
+isabela_cpr_eco,synth_cells,8736
+isabela_cpr_eco,timed_endpoints,29264
+isabela_cpr_eco,wire_length_um,190089
