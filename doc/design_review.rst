@@ -121,7 +121,7 @@ H4   minor    The ``presetn`` wording implied that ``h`` returns to 0   Reworded
               only when the APB side sends its defaults again, while    configuration (Reset of one domain alone)
               the ``clk_dsp`` side may copy the defaults during the
               APB reset.
-H5   minor    The freeze note and the statistics timeline did not      Both updated                                              none needed (documents)
+H5   minor    The freeze note and the statistics timeline did not       Both updated                                              none needed (documents)
               mention the change.
 H6   minor    The bits cannot be read, so with thresholds out of order  None: with ``h = 0`` every register must read as in       ``+test=hyst_order`` and every other
               a test sees only their count, one decision later.         release 1.0. The reference model keeps the bits, and the  ``hyst_*`` run

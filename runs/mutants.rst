@@ -26,3 +26,27 @@ over all modules and 19 of 20 in control logic. The one survivor is the first ca
       'tile_reset || row_apply', in the logic of u_tile_14.u_announce.u_active_gate.enable
 
 The tile's own mutants gave 30 of 30 and 20 of 20 in the same runs.
+
+Release 1.1
+-----------
+
+The mutants of release 1.1 are drawn in the control modules that the change touches, since every other module is as
+released (``[[mutants.keep]]`` in ``signoff/isabela_cpr_eco.toml``); the top itself cannot be kept, so some are drawn
+there. A first run on the working build (before the bench was grouped into twelve runs) caught 28 of 30 over all
+modules and 19 of 20 in control logic, with one more proved equivalent. The survivors:
+
+- ``isabela_cpr.sv``: ``scan_in[2]`` stuck at 0 at the scan input of ``u_tile_00``. The tile's RTL reads no scan input
+  (its chains come with its layout), so no output can change; the proof does not see this because it cuts out the
+  tiles. The chains themselves are shifted at gate level by the own scan-shift check.
+- ``cpr_statistics.sv``: ``gather_count[0]`` inverted in ``gather_count == 100``, so the class engine starts one cycle
+  late. The decision then reads the configuration of cycle ``Bn + 101``; only a configuration that reaches the
+  ``clk_dsp`` side in exactly that cycle tells the two apart.
+- ``cpr_statistics.sv``: ``word_index == 4`` stuck at 0 in the clock gate of the increment sum, so the fifth word of
+  each slot (the top bits of that slot's squared-increment sum) is never added. No run drives a slot's sum past 2^32.
+
+The second and third are release 1.0 logic in a changed module. Two runs answer them (``+test=engine_start`` and
+``+test=increment_sum``): the first times a threshold write so that the ``clk_dsp`` copy changes in exactly cycle
+``Bn + 101`` and checks that the decision used the old value, and the second drives block-to-block steps of 0.11 turn
+so that every slot's increment sum passes 2^32 and checks ``INC`` with the model. Each was seen to fail with its
+mutant put in by hand. In the release run of release 1.1 (``runs/release_1_1_eco.rst``) only the first survivor
+above was left, and the mutants caught 29 of 30 over the modules drawn and 20 of 20 in control logic.

@@ -19,6 +19,10 @@ tile  bd5d5be   clean run 2, PASS    +3.1         0          +8.5         0     
 top   bd5d5be   clean 2, FAIL drc    +57.5        0          +7.5         0          979      17,911    2,375
 tile  6dbfbf5   clean run 3, PASS    +3.1         0          +8.5         0          0        29,383    3,937
 top   6dbfbf5   clean run 3, PASS    +58.8        0          +7.2         0          0        17,880    2,373
+top   7bd6ae1   1.1 ECO, routed      +36.9        0          +4.9         0          0        18,333    2,432
+tile  2278618   release run, PASS    +3.1         0          +8.5         0          0        29,383    3,937
+top   2278618   release run, PASS    +58.8        0          +7.2         0          0        17,880    2,373
+top   2278618   1.1 release, FAIL    +36.9        0          +4.9         0          0        18,333    2,432
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
@@ -38,7 +42,10 @@ Records
 - ``own_checks_bad_inputs.rst``: every own check seen to fail on a bad input.
 - ``bench_block_symbols_8.rst``: both benches at ``B = 8``.
 - ``handoff_reports.rst``: pin alignment, cells in the channels and the top tree of the routed top.
+- ``release_1_1_eco.rst``: release 1.1, the hysteresis ECO on the routed top of release 1.0, its changes counted, its
+  release run, the worst flat paths of both releases and the DRC windows judged over several draws.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
-in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for both levels in the last clean run.
+in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for both levels of release 1.0 in the third
+clean run, and for the top of release 1.1 on the layout of commit 2278618; the release runs compare with them.
 The top's DRC count is of markers in the windows that the deck sampled.

@@ -1,0 +1,184 @@
+Release 1.1: the hysteresis ECO
+===============================
+
+Release 1.1 adds a hysteresis band to the automatic class (*isabela-cpr specification*, Hysteresis). It was made as a
+functional ECO of the routed top of release 1.0. The RTL, model and bench changes are patches in ``eco/`` applied to
+a copy of the frozen sources, so ``make`` still builds release 1.0, and ``flow/isabela_cpr_eco/`` brings the
+resynthesized top into the released layout. The tile is not touched.
+
+How the change was brought in
+-----------------------------
+
+- The patched top is synthesized as release 1.0's was. Its flops get the released scan cells, and the control's two
+  chains keep the order that they have in the released layout, traced from it (``chains.tcl``). The new flops go at
+  the end of their clock's chain, ahead of the scan output (``target.tcl``).
+- In one session on the released database (``eco.tcl``): the fill is removed, the new netlist is taken in, keeping
+  every cell that still serves, and a new reader of an input is moved behind the port's released buffer. Each new
+  flop is hung on the leaf net of the released tree that drives the nearest released register behind the same root
+  or clock gate. New cells are legalized in the control, with every released cell locked and the rest of the core
+  blocked. Repair sizes and buffers the new logic alone, since the released cells are kept as they are. The nets whose
+  pins changed or whose cells moved lose their wires, and the global and detailed router route them again
+  incrementally.
+- The released final stage then fills the rows and writes the netlist, DEF and SPEF, and the GDS, the reports and
+  the top's views are written as for release 1.0.
+
+The metal that differs between the two releases lies in the middle of the control, where the class engine sits, with
+the new APB register wires above it (``runs/pictures/isabela_cpr_control_change.png``, beside the control of release
+1.1 in ``runs/pictures/isabela_cpr_control_1.1.png``; ``make eco-pictures``).
+
+The first ECO layout failed the port-buffer item of the electrical check. The netlist change had hung the new
+``hysteresis`` flops of the APB registers on ``apb_pwdata[16]`` to ``[19]`` ahead of the port buffers. The stage now
+moves any new reader of an input behind the buffer that the released layout has there; the first version looked for
+that buffer by its name and missed ``apb_pwdata[19]``, whose released buffer is a repair buffer.
+
+Bench and mutants
+-----------------
+
+The release 1.0 runs pass unchanged, except that ``apb_map`` now reads back ``CTRL[19:16]`` after writing all ones.
+The new runs were written from the specification by another hand than the RTL's, and were seen to fail on release
+1.0's RTL, which has no hysteresis. Writing them found one fault of the bench of release 1.0: its reset-with-access
+helper took the read data after the access had completed, which the new run with a ``CTRL`` read right after
+``rst_dsp_n`` showed. The helper now takes it before. The run for ``F = 0`` found that the reference model wrote the
+bits in such an interval, against the specification; the model now keeps them.
+
+Worst flat paths
+----------------
+
+The own flat timing check now writes the five worst paths of each mode and corner, clock paths expanded, to
+``build/checks/flat_timing/MODE_CORNER_paths.rpt`` (``build/checks_1.1/`` for release 1.1). Release 1.0 was read on
+its layout rebuilt in this work, which gave the release's figures to the hundredth of a picosecond.
+
+Setup at SS, release 1.0, +3.68 ps: from ``u_tile_13/u_unwrap.phase[4]`` to the output ``dr_phase[220]``. The next
+four are also phases of tiles in the east half of the row to ``dr_phase`` (+5.09 to +6.24 ps). Where the time goes::
+
+    clock pin to tile 13's clock pin       top tree, entry, root, levels 1 to 3, leaf     287 ps
+    tile 13's own tree to the register                                                    130 ps
+    register clock to output                                                               73 ps
+    tile's output cells (an inverter and three hold cells)                                 142 ps
+    top's hold cells on the output (HB1, HB3, HB3, HB4)                                    226 ps
+    port buffer and wire                                                                    49 ps
+    arrival 907.5 ps, required 911.2 ps (375 ps of output delay from the capture clock at the tiles' registers)
+
+Two things cost this path its margin. The output carries about 350 ps of hold cells, which the derotator's hold at
+FF needs: ``dr_*`` hold at FF is 15.7 ps, on a margin of 15 ps, so none can go. And the launch is late: the east half
+of the top tree reaches its level-1 buffer (``clock_l1_12``) 15 ps after the west half reaches ``clock_l1_04``, the
+root's wire to channel 12 being the slower one, so tiles 8 to 15 launch their phases about 15 ps after tiles 0 to 7
+against a capture reference that lies between them. The fall from +16.6 ps in the first clean run to +3.7 ps came
+with the wider mesh straps of the second and third runs, which moved the tile pins' arrival 6 to 7 ps later
+(``runs/clean_signoff_3.rst``). What would win it back is a balanced root: the root buffer nearer the middle of its two
+level-1 loads, or a stronger driver on the east branch, so that both halves arrive together. That halves the spread
+between the east and west tiles' launch without moving the mean, and gives the east tiles' outputs about 7 ps. The
+hold cells on ``dr_*`` would stay.
+
+Hold at FF, release 1.0, +1.95 ps: inside tile 11, from ``u_stats.low_square[1][1]`` through one full adder (its
+sum output, -9 ps) to ``u_stats.term[1]``, two registers behind different clock gates of the statistics. The tile's
+own sign-off gives it +8.5 ps; flat timing reads it about 6 ps worse, since in the row the tile's clock comes from the
+top tree with its own derate. The tile is frozen, so it stays.
+
+Shift mode at FF gives +7.68 ps in release 1.0 (``u_control.u_statistics.auto_class[1]`` to
+``u_control.u_config_cdc.config_copy[81]`` along the chain).
+
+Changes counted
+---------------
+
+The ECO against the released top, as the sign-off command's frozen check and the stage's own count give them on the
+layout of the release run:
+
+=============================== =============== =============== =========================================
+figure                          release 1.0     release 1.1     note
+=============================== =============== =============== =========================================
+top cells synthesized           8,491           8,736           buffers and ties included
+registers of the top            2,411           2,454           43 new flops: 35 on ``clk_dsp``, 8 on ``pclk``
+control chains 8 and 9          1,449 and 958   1,484 and 966   new flops at the ends
+cells placed at the top         17,880          18,333          fill aside
+cell area at the top            2,373.3 um2     2,431.6 um2
+cells added, removed            -               479, 26         the 26 are gates of the multiplier load
+cells moved, resized            -               0, 0            every released cell locked and kept
+nets routed again               -               726             635 unwired by the stage, the rest moved
+wire length                     185,670 um      190,089 um
+=============================== =============== =============== =========================================
+
+The router also moved the wires of some neighbouring nets as it fitted the 635 in. The frozen check keeps ports, pins, pin order, outline and placement, the clock tree but for the new flops, and the
+M8 and M9 mesh with its vias; its goals bound the counts above (``signoff/isabela_cpr_eco.toml``).
+
+Release run
+-----------
+
+``make signoff`` ran from a clean checkout of commit 2278618 with ``build/`` empty (8 threads, 66 minutes). It built
+release 1.0 and release 1.1 to GDS and views and ran every own check on both tops, all passing. Its three sign-off
+calls stopped at once: the sign-off command refuses ``--record`` in a release run, since a release compares its
+figures with ``runs/signoff.csv``::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The figures of release 1.1 were then recorded in runs of their own on the same layout (``--only`` the checks that give
+the main figures, and the power with the tiles' own runs), and committed with the fixed ``make signoff`` in 55ef051,
+which changes nothing that the layouts are built from. In the same checkout, brought to that commit, the three
+release runs were made one after the other, with nothing rebuilt:
+
+``cpr_tile`` (19 minutes)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cpr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``isabela_cpr``, release 1.0 (54 minutes)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS isabela_cpr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``isabela_cpr_eco``, release 1.1 (46 minutes)::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  mutants      10 of 10 items passed, 676 s
+            note: survivor 5 (all): ... isabela_cpr.sv:76: scan_in[2] stuck at 0 at pin scan_in of u_tile_00
+    PASS  drc          3 of 3 items passed, 2781 s
+    PASS  goals        9 of 9 items passed, 0 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): throughput_gbd
+    figures: ... setup_slack_ns=0.036861 hold_slack_ns=0.004916 ... power_mw=290.84 ...
+    SIGNOFF FAIL isabela_cpr_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Release 1.1 is therefore not signed off. The recording runs had left out the goals check, which computes
+``throughput_gbd``; it was recorded afterwards on the same layout (``--only bench,placement,frozen,goals``), and
+``signoff/pending`` lists the record until the release run is repeated. Every other check of release 1.1 passed:
+setup +36.9 ps at SS and hold +4.9 ps at FF at the top, static drop 2.09%, 479 cells added, 26 removed and none
+moved or resized against the released top, its mutants 29 of 30 and 20 of 20, and its line coverage 97.5%.
+
+The own checks of that ``make signoff``, on the same layouts::
+
+    scan_shift: PASS: 10 chains of isabela_cpr shift 56407 flops                      (release 1.0)
+    scan_shift: PASS: 10 chains of isabela_cpr shift 56450 flops                      (release 1.1)
+    reset_x: PASS: every control output of the top and ring output of the tiles is known after reset   (both)
+    vt_mix: PASS: every level at most 32% SLVT                                        (both: block 29.1%, 29.0%)
+    flat_timing: func setup SS +3.68 ps, hold FF +1.95 ps; shift hold FF +7.68 ps     (release 1.0)
+    flat_timing: func setup SS +4.02 ps, hold FF +1.95 ps; shift hold FF +4.21 ps     (release 1.1)
+    flat_timing: insertion 409.55 to 432.19 ps, skew 22.64 ps / 409.55 to 435.91 ps, skew 26.36 ps
+    pin_alignment, channel_cells, clock_tree, check-views: PASS                       (both)
+    block_power: PASS: block 319.327 mW at TT / 319.341 mW at TT
+
+Release 1.1's worst flat setup path is release 1.0's (tile 13 to ``dr_phase[220]``), 0.34 ps better since the new
+flops load the control's tree a little differently. Its worst shift hold path at FF is new: ``apb_pwdata[19]`` into
+``u_control.u_apb_regs.hysteresis[3]``, +4.21 ps, which is a port input against the shift constraints' hold budget.
+
+DRC windows
+-----------
+
+The ASAP7 deck is run on a sample of 10 um windows, 36 of the tile's 70 and 291 of the top's 1,455 in a run, and
+``--seed`` draws others. Each draw below gave no marker in a rule that stock blocks keep; the stock markers are the
+count in the rules that stock blocks break too. Windows were told apart by the place of each window's clip.
+
+=================== ======== ==================== ============= ====================
+layout              draw     windows              markers       stock markers
+=================== ======== ==================== ============= ====================
+``cpr_tile``        seed 1   36 of 70             0             16,865
+``cpr_tile``        seed 2   36 of 70             0             15,923
+``cpr_tile``        seed 3   36 of 70             0             16,125
+``cpr_tile``        release  36 of 70             0             17,204
+``isabela_cpr``     seed 1   291 of 1,455         0             589,082
+``isabela_cpr``     release  291 of 1,455         0             591,268
+``isabela_cpr_eco`` release  291 of 1,455         0             594,637
+=================== ======== ==================== ============= ====================
+
+The four draws of the tile judged 69 of its 70 windows, the three seeded ones 63. A top draw takes over two hours on
+three threads, so the top had two draws and release 1.1 one. The top's two draws judged at least 466 of its 1,455
+windows (the clips of a few windows could not be told apart), which leaves most of them unjudged.
