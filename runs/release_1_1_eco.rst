@@ -139,8 +139,9 @@ release runs were made one after the other, with nothing rebuilt:
     SIGNOFF FAIL isabela_cpr_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
 Release 1.1 is therefore not signed off. The recording runs had left out the goals check, which computes
-``throughput_gbd``; it was recorded afterwards on the same layout (``--only bench,placement,frozen,goals``), and
-``signoff/pending`` lists the record until the release run is repeated. Every other check of release 1.1 passed:
+``throughput_gbd``; it was recorded afterwards on the same layout (``--only bench,slack,placement,frozen,goals``), in
+a run whose ``record`` then passed but for a pending row that named it, which the command told to remove. The
+release run of release 1.1 is still to be repeated. Every other check of release 1.1 passed:
 setup +36.9 ps at SS and hold +4.9 ps at FF at the top, static drop 2.09%, 479 cells added, 26 removed and none
 moved or resized against the released top, its mutants 29 of 30 and 20 of 20, and its line coverage 97.5%.
 

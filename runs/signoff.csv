@@ -44,5 +44,6 @@ isabela_cpr_eco,period_ns,0.941
 isabela_cpr_eco,power_mw,290.835
 isabela_cpr_eco,setup_slack_ns,0.036861
 isabela_cpr_eco,synth_cells,8736
+isabela_cpr_eco,throughput_gbd,136.026
 isabela_cpr_eco,timed_endpoints,29264
 isabela_cpr_eco,wire_length_um,190089
