@@ -75,8 +75,9 @@ sum output, -9 ps) to ``u_stats.term[1]``, two registers behind different clock 
 own sign-off gives it +8.5 ps; flat timing reads it about 6 ps worse, since in the row the tile's clock comes from the
 top tree with its own derate. The tile is frozen, so it stays.
 
-Shift mode at FF gives +7.68 ps in release 1.0 (``u_control.u_statistics.auto_class[1]`` to
-``u_control.u_config_cdc.config_copy[81]`` along the chain).
+Shift mode at FF gives +7.68 ps in release 1.0, along the chain between two registers of the control. The release
+run named ``u_control.u_config_cdc.config_copy[225]`` to ``config_copy[284]``, and the run of release 1.0 read above
+``u_control.u_statistics.auto_class[1]`` to ``config_copy[81]``, at the same slack.
 
 Changes counted
 ---------------
@@ -104,49 +105,60 @@ M8 and M9 mesh with its vias; its goals bound the counts above (``signoff/isabel
 Release run
 -----------
 
-``make signoff`` ran from a clean checkout of commit 2278618 with ``build/`` empty (8 threads, 66 minutes). It built
-release 1.0 and release 1.1 to GDS and views and ran every own check on both tops, all passing. Its three sign-off
-calls stopped at once: the sign-off command refuses ``--record`` in a release run, since a release compares its
-figures with ``runs/signoff.csv``::
+The release run is ``make signoff`` of commit 28b74b8, from a clean clone with ``build/`` empty, on 8 threads with
+the sign-off runs on 14. It built release 1.0 and release 1.1 to GDS and views in 23 minutes, judged the three
+configurations under the release bars one after the other, and then ran every own check on both tops in 54 minutes,
+all passing, 227 minutes in all. The layouts are the ones that commit 2278618 built: the final DEF of the tile, of
+the top and of the ECO top came out byte for byte the same.
+
+================================= ======= ========================
+configuration                     minutes result
+================================= ======= ========================
+``cpr_tile``                      12      SIGNOFF PASS, 28 checks
+``isabela_cpr``, release 1.0      73      SIGNOFF PASS, 30 checks
+``isabela_cpr_eco``, release 1.1  64      SIGNOFF PASS, 31 checks
+================================= ======= ========================
+
+The top's two runs took longer than before (54 and 46 minutes) because DRC draws of other seeds ran beside them at a
+lower priority. From the report of release 1.1::
+
+    PASS  frozen       10 of 10 items passed, 456 s
+            note: placement: frozen.except allows 26 changes
+            note: clock_tree: frozen.except allows 43 changes
+    PASS  rtl          7 of 7 items passed, 755 s
+            note: not a full proof: 3 of 20549 compare points rest on 20000 random cycles (...thr_used[4], [5], [6])
+    PASS  mutants      10 of 10 items passed, 807 s
+            note: survivor 5 (all): ...isabela_cpr.sv:76: scan_in[2] stuck at 0 at pin scan_in of u_tile_00
+    PASS  drc          3 of 3 items passed, 3800 s
+            note: the deck ran on 291 of the die's 1455 windows; --seed draws others
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... setup_slack_ns=0.036861 hold_slack_ns=0.004916 ... power_mw=290.84 ... throughput_gbd=136.03
+    SIGNOFF PASS isabela_cpr_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.0's run gave every figure of its earlier release runs again (setup +58.8 ps, hold +7.2 ps, 290.82 mW), and
+the tile's gave +3.1 ps and +8.5 ps.
+
+An earlier release run, of the same layouts built by commit 2278618, failed ``record`` alone on release 1.1. The
+first ``make signoff`` of that commit stopped at its sign-off calls, since the sign-off command refuses
+``--record`` in a release run::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The figures of release 1.1 were then recorded in runs of their own on the same layout (``--only`` the checks that give
-the main figures, and the power with the tiles' own runs), and committed with the fixed ``make signoff`` in 55ef051,
-which changes nothing that the layouts are built from. In the same checkout, brought to that commit, the three
-release runs were made one after the other, with nothing rebuilt:
+So ``make signoff`` now uses ``--release`` alone, and ``make record`` writes the figures in runs of their own. The
+recording runs of release 1.1 had left out the goals check, which computes ``throughput_gbd``, and the release run
+then failed on it::
 
-``cpr_tile`` (19 minutes)::
-
-    PASS  record       16 of 16 items passed, 0 s
-    SIGNOFF PASS cpr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-
-``isabela_cpr``, release 1.0 (54 minutes)::
-
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS isabela_cpr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-``isabela_cpr_eco``, release 1.1 (46 minutes)::
-
-    PASS  frozen       10 of 10 items passed
-    PASS  mutants      10 of 10 items passed, 676 s
-            note: survivor 5 (all): ... isabela_cpr.sv:76: scan_in[2] stuck at 0 at pin scan_in of u_tile_00
-    PASS  drc          3 of 3 items passed, 2781 s
-    PASS  goals        9 of 9 items passed, 0 s
     FAIL  record       17 of 18 items passed, 0 s
             fail listed: 1 figures are not in runs/signoff.csv (--record writes them): throughput_gbd
-    figures: ... setup_slack_ns=0.036861 hold_slack_ns=0.004916 ... power_mw=290.84 ...
-    SIGNOFF FAIL isabela_cpr_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
-Release 1.1 is therefore not signed off. The recording runs had left out the goals check, which computes
-``throughput_gbd``; it was recorded afterwards on the same layout (``--only bench,slack,placement,frozen,goals``), in
-a run whose ``record`` then passed but for a pending row that named it, which the command told to remove. The
-release run of release 1.1 is still to be repeated. Every other check of release 1.1 passed:
-setup +36.9 ps at SS and hold +4.9 ps at FF at the top, static drop 2.09%, 479 cells added, 26 removed and none
-moved or resized against the released top, its mutants 29 of 30 and 20 of 20, and its line coverage 97.5%.
+The figure was recorded on the same layout in commit 28b74b8, which is why the release run above was made again.
 
-The own checks of that ``make signoff``, on the same layouts::
+The own checks of the release run, on the same layouts::
 
+    outline: PASS: cpr_tile floorplan, pins, layers and chains as planned
+    outline: PASS: isabela_cpr floorplan, pins, layers and chains as planned
+    scan_shift: PASS: 8 chains of cpr_tile shift 3375 flops
     scan_shift: PASS: 10 chains of isabela_cpr shift 56407 flops                      (release 1.0)
     scan_shift: PASS: 10 chains of isabela_cpr shift 56450 flops                      (release 1.1)
     reset_x: PASS: every control output of the top and ring output of the tiles is known after reset   (both)
