@@ -47,16 +47,19 @@ run_equivalence = cd "$$(realpath $(1))" && { $(TIMED) eqcheck.time $(EQCHECK) -
   status=$$?; grep Verdict eqcheck.out; exit $$status; }
 
 equivalence_common = echo "liberty_files: [$(call commas,$(foreach lib,$(LIBERTY),'$(lib)'))]"; \
-  echo "clock: ['$(1)']"; echo "threads: $(THREADS)"; echo "budget_wall_s: 3600"; \
-  echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"
+  echo "clock: [$(call commas,$(foreach clock,$(1),'$(clock)'))]"; echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 3600"; echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"
 
-# $(call equivalence_to_rtl,TOP,FILES,FOLDER,STAGES,CLOCK) proves FOLDER/in/netlist.v, a netlist of synthesis,
-# against the RTL, guided by the stages of that synthesis. Registers need not pair one to one.
+# $(call equivalence_to_rtl,TOP,FILES,FOLDER,STAGES,CLOCKS[,BOXES]) proves FOLDER/in/netlist.v, a netlist of
+# synthesis, against the RTL, guided by the stages of that synthesis. Registers need not pair one to one. The
+# modules of BOXES are compared at their pins. With several clocks the control rule is off, which the checker
+# needs there, so glitches on clocks and resets are not looked for.
 define equivalence_to_rtl
 	rm -rf $(3)/in/stages $(3)/in/reference.v* $(3)/job.yaml $(3)/eqcheck.*
 	cp -r $(4) $(3)/in/stages
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(LIBERTY)) --findings $(3)/in/reference.findings \
-	  -o $(3)/in/reference.v $(2) > $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; exit 1; }
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(LIBERTY)) $(addprefix --blackbox ,$(6)) \
+	  --findings $(3)/in/reference.findings -o $(3)/in/reference.v $(2) > $(3)/reference.log 2>&1 \
+	  || { tail -20 $(3)/reference.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -66,6 +69,7 @@ define equivalence_to_rtl
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "hints: ['in/stages']"; \
+	  $(if $(word 2,$(5)),echo "control_rule: off";) \
 	  $(call equivalence_common,$(5)); } > $(3)/job.yaml
 	$(call run_equivalence,$(3))
 endef
