@@ -219,6 +219,11 @@ Results
      - skew over 100 ps
      - skew 128.3 ps over 100 ps
      - pass
+   * - equivalence of release 1.1's top
+     - ``bad-equivalence-eco``: release 1.0's synthesized top, which has no hysteresis, against release 1.1's RTL
+     - not equivalent
+     - Verdict: NOT-EQUIVALENT (exit 1)
+     - pass
 
 On the unedited inputs the same figures were: tile utilization 60.1% at an aspect of 3.00, flat timing at SS with
 setup +16.6 ps, insertion 403 to 422 ps and skew 19.2 ps, hold at FF +1.95 ps, and the top tree with tile pins by
@@ -230,6 +235,9 @@ the clock derate leaves setup at SS at -8.3 ps, and the derate on the leaf of ``
 The cut SPEF also leaves 232 clock drivers without parasitics and 757 drivers of the tiles with parasitics that miss
 loads.
 The expected message of each case is the one of its own target.
+
+The equivalence case was added with the proof of release 1.1's synthesized top (``make eco-equivalence``) and was
+run on its own when it was added, in 54 s. The whole ``make bad-inputs`` was not run again.
 
 Findings
 --------

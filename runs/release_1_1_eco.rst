@@ -169,6 +169,14 @@ The own checks of the release run, on the same layouts::
     pin_alignment, channel_cells, clock_tree, check-views: PASS                       (both)
     block_power: PASS: block 319.327 mW at TT / 319.341 mW at TT
 
+After the release run, ``make eco-equivalence`` was added to ``eco-checks``. It proves the synthesized top of release
+1.1 equal to its patched RTL at every port and tile pin, with registers not paired one to one, and so covers the
+three ``thr_used`` bits that the sign-off command's rtl check leaves to random runs. On the release's synthesized
+netlist (byte for byte the same) it ran on its own::
+
+    Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one) ... control_rule: off (glitches on
+    clocks and resets are not looked for); boxes, compared at their pins alone: 16
+
 Release 1.1's worst flat setup path is release 1.0's (tile 13 to ``dr_phase[220]``), 0.34 ps better since the new
 flops load the control's tree a little differently. Its worst shift hold path at FF is new: ``apb_pwdata[19]`` into
 ``u_control.u_apb_regs.hysteresis[3]``, +4.21 ps, which is a port input against the shift constraints' hold budget.

@@ -35,6 +35,23 @@ $(ECO)/synth/isabela_cpr.v: $(ECO_STAMPS)/synth.sha1
 	SYNTH_BLACKBOXES=cpr_tile SYNTH_MACRO_LIBS='$(TOP_TILE_VIEWS)/cpr_tile_SS.lib' \
 	  $(call synthesize,isabela_cpr,$(ECO_FILES),$(TOP_SDC),$@,$(ECO)/synth/stages,$(ECO)/logs/synth.log)
 
+# EQUIVALENCE
+# The patched top's synthesized netlist is proved against the patched RTL, with the tiles compared at their pins.
+# ECO_EQUIVALENCE_NETLIST and ECO_EQUIVALENCE_STAGES name another netlist and its stages to prove.
+.PHONY: eco-equivalence eco-equivalence-run
+
+ECO_EQUIVALENCE ?= $(ECO)/equivalence/rtl
+ECO_EQUIVALENCE_NETLIST ?= $(ECO)/synth/isabela_cpr.v
+ECO_EQUIVALENCE_STAGES ?= $(ECO)/synth/stages
+
+eco-equivalence: $(ECO)/synth/isabela_cpr.v
+	$(MAKE) --no-print-directory eco-equivalence-run
+
+eco-equivalence-run:
+	rm -rf $(ECO_EQUIVALENCE) && mkdir -p $(ECO_EQUIVALENCE)/in
+	cp $(ECO_EQUIVALENCE_NETLIST) $(ECO_EQUIVALENCE)/in/netlist.v
+	$(call equivalence_to_rtl,isabela_cpr,$(ECO_FILES),$(ECO_EQUIVALENCE),$(ECO_EQUIVALENCE_STAGES),clk_dsp pclk,cpr_tile)
+
 # LAYOUT
 # The ECO starts from the released routed top. Its chains are read from there, the patched netlist gets scan cells
 # and those chains with its new flops at their ends, and one stage brings it into the released layout: new cells
@@ -161,6 +178,7 @@ ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CHECK_TOP_NETLIST=$(ECO)/final.v CHECK
 
 eco-checks: eco-sources
 	status=0; \
+	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) -k $(ECO_CHECK_SETTINGS) check-scan-top check-reset-x check-vt-mix check-flat-timing || status=1; \
 	$(MAKE) eco-top-checks || status=1; \
 	$(MAKE) CHECKED_VIEWS=$(ECO_HANDOFF) VIEW_CHECK=$(ECO_CHECKS)/views check-views || status=1; \

@@ -17,7 +17,8 @@ BAD_TIMING := bad-flat-timing-setup bad-flat-timing-hold bad-flat-timing-inserti
   bad-flat-timing-spef-cut bad-flat-timing-clock-spef
 BAD_LAYOUT := bad-pin-alignment-pin bad-pin-alignment-route bad-channel-cells-logic bad-channel-cells-buffer \
   bad-clock-tree-pin bad-clock-tree-spread bad-clock-tree-insertion bad-clock-tree-skew
-BAD_CASES := $(BAD_OUTLINE) $(BAD_SIMULATION) $(BAD_NETLIST) $(BAD_TIMING) $(BAD_LAYOUT)
+BAD_EQUIVALENCE := bad-equivalence-eco
+BAD_CASES := $(BAD_OUTLINE) $(BAD_SIMULATION) $(BAD_NETLIST) $(BAD_TIMING) $(BAD_LAYOUT) $(BAD_EQUIVALENCE)
 
 .PHONY: bad-inputs $(BAD_CASES)
 
@@ -278,3 +279,11 @@ bad-clock-tree-skew:
 	$(BAD_EDIT_VIEW) $(TOP_TILE_VIEWS)/cpr_tile_SS.lib $(BAD)/$@/cpr_tile_SS.lib tree-path --kind min --add -60
 	@$(call expect_failure,skew [0-9.]+ ps over 100 ps,\
 	  $(call bad_layout_check,clock_tree,$(TOP_CHECKED),,$(BAD)/$@/cpr_tile_SS.lib))
+
+# EQUIVALENCE
+# Release 1.0's synthesized top, which has no hysteresis, against the RTL of release 1.1.
+bad-equivalence-eco: $(TOP)/synth/isabela_cpr.v $(ECO)/synth/isabela_cpr.v
+	mkdir -p $(BAD)/$@
+	@$(call expect_failure,NOT-EQUIVALENT,$(MAKE) --no-print-directory eco-equivalence-run \
+	  ECO_EQUIVALENCE=$(BAD)/$@/proof ECO_EQUIVALENCE_NETLIST=$(TOP)/synth/isabela_cpr.v \
+	  ECO_EQUIVALENCE_STAGES=$(TOP)/synth/stages)
