@@ -186,7 +186,9 @@ DRC windows
 
 The ASAP7 deck is run on a sample of 10 um windows, 36 of the tile's 70 and 291 of the top's 1,455 in a run, and
 ``--seed`` draws others. Each draw below gave no marker in a rule that stock blocks keep; the stock markers are the
-count in the rules that stock blocks break too. Windows were told apart by the place of each window's clip.
+count in the rules that stock blocks break too. The seeded draws of both tops ran on the layouts of commit 2278618, which the
+release run rebuilt byte for byte, each with ``--only drc`` and its own ``--out``; the release draws are those of the
+release runs. Windows were told apart by the place of each window's clip.
 
 =================== ======== ==================== ============= ====================
 layout              draw     windows              markers       stock markers
@@ -196,10 +198,20 @@ layout              draw     windows              markers       stock markers
 ``cpr_tile``        seed 3   36 of 70             0             16,125
 ``cpr_tile``        release  36 of 70             0             17,204
 ``isabela_cpr``     seed 1   291 of 1,455         0             589,082
+``isabela_cpr``     seed 2   291 of 1,455         0             595,722
+``isabela_cpr``     seed 3   291 of 1,455         0             599,568
 ``isabela_cpr``     release  291 of 1,455         0             591,268
+``isabela_cpr_eco`` seed 2   291 of 1,455         0             602,536
+``isabela_cpr_eco`` seed 3   291 of 1,455         0             603,216
 ``isabela_cpr_eco`` release  291 of 1,455         0             594,637
 =================== ======== ==================== ============= ====================
 
-The four draws of the tile judged 69 of its 70 windows, the three seeded ones 63. A top draw takes over two hours on
-three threads, so the top had two draws and release 1.1 one. The top's two draws judged at least 466 of its 1,455
-windows (the clips of a few windows could not be told apart), which leaves most of them unjudged.
+The four draws of the tile judged 69 of its 70 windows. The four draws of the top judged 701 of its 1,455 windows
+(48%), and the three of release 1.1 judged 604 of its own (42%). A seed drew nearly the same windows on both tops
+(281 of 289 alike for seed 2). A top draw takes about three hours on four threads, and a fourth draw of release 1.1 (seed 4) was stopped unfinished,
+so neither top has most of its windows judged yet.
+
+The two tops differ only at the west end of the die. The merged GDS files of the release run hold the same child cells, and the
+instances and shapes of the top cell that are in one and not the other all lie between x = 0.04 and 25.59 um, in the
+control region. A window whose clip lies east of that holds the same geometry in both, so release 1.0's draws judged
+657 windows of release 1.1's geometry too. With them, 714 of release 1.1's windows (49%) have been judged.
