@@ -178,11 +178,22 @@ FORCE:
 -include flow/isabela_cpr/top.mk
 include flow/isabela_cpr/bumps.mk
 include flow/isabela_cpr_eco/eco.mk
+include flow/isabela_cpr_lp/release.mk
 include tb/bench.mk
 
 # PROJECT CHECKS
 include signoff/scripts/checks.mk
 include signoff/scripts/power.mk
+
+# POWER BREAKDOWN
+# The sign-off power check's table of a level, by cell class, by unit and by threshold flavour (runs/power_1_2.rst).
+BREAKDOWN_REPORT ?= build/signoff/cpr_tile/power/instances.tsv
+BREAKDOWN_NETLIST ?= build/cpr_tile/final.v
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 flow/common/power_breakdown.py $(BREAKDOWN_REPORT) $(BREAKDOWN_NETLIST)
 
 # PIN ORDER
 # The order of the datapath pins for the equalizer and derotator owners, from the routed top level.
