@@ -6,7 +6,7 @@
 # stages whether its content changed.
 ECO := build/isabela_cpr_eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/hysteresis_*.patch))
 ECO_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/isabela_cpr_eco.json"))["files"]))' \
   2>/dev/null)
 
