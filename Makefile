@@ -34,7 +34,8 @@ $(TILE)/synth/cpr_tile.v: $(STAMPS)/synth.sha1
 
 # LAYOUT
 FLOW_COMMON := flow/common/setup.tcl flow/common/save.tcl flow/cpr_tile/settings.tcl flow/cpr_tile/chains.tcl \
-  flow/cpr_tile/scan_enable.tcl flow/cpr_tile/slvt.tcl flow/cpr_tile/feedthroughs.tcl tools/pnr_commands.tcl \
+  flow/cpr_tile/scan_enable.tcl flow/cpr_tile/slvt.tcl flow/cpr_tile/feedthroughs.tcl flow/cpr_tile/internal_hold.tcl \
+  flow/cpr_tile/hold_trim.tcl flow/cpr_tile/vt_recovery.tcl tools/pnr_commands.tcl \
   tools/pnr_settings.tcl $(TILE_SDC)
 FLOW_ENV = FLOW_DESIGN=cpr_tile FLOW_VT='$(LAYOUT_VT)' FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE)/reports
 
@@ -45,7 +46,7 @@ tile-scan: $(TILE)/4_scan.odb
 tile-place: $(TILE)/5_place.odb
 
 $(STAMPS)/1_floorplan.sha1: $(TILE)/synth/cpr_tile.v flow/cpr_tile/floorplan.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(LAYOUT_VT))
+	$(call stamp,$(LAYOUT_VT) $(FLOW_RELEASE))
 
 $(TILE)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha1
 	mkdir -p $(TILE)/logs $(TILE)/reports
@@ -55,7 +56,7 @@ $(TILE)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha1
 # $(call layout_stage,STAGE,PREVIOUS,SCRIPT[,SETTINGS]); SETTINGS are more FLOW_ variables for the stage.
 define layout_stage
 $(STAMPS)/$(1).sha1: $(TILE)/$(2).odb $(3) $(FLOW_COMMON) FORCE
-	$$(call stamp,$$(LAYOUT_VT) $(4))
+	$$(call stamp,$$(LAYOUT_VT) $$(FLOW_RELEASE) $(4))
 
 $(TILE)/$(1).odb: $(STAMPS)/$(1).sha1
 	$$(FLOW_ENV) $(4) FLOW_INPUT=$(TILE)/$(2).odb FLOW_OUTPUT=$(TILE)/$(1) \

@@ -14,7 +14,7 @@ UNIT_NAMES = [
     (r"^u_exchange$", "exchange"),
     (r"^u_window", "window"),
     (r"^g_angle\.u_cordic$", "block CORDIC"),
-    (r"^u_unwrap$", "unwrap"),
+    (r"^u_unwrap(\.|$)", "unwrap"),
     (r"^u_increment_|^u_valid_bus$|^u_accept$", "slot buses"),
     (r"^u_announce", "announcements"),
     (r"^u_power$", "sample power"),

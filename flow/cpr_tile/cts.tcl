@@ -24,6 +24,7 @@ source flow/cpr_tile/feedthroughs.tcl
 set slow_buffers [get_lib_cells {*/BUF*_L */HB*_L}]
 set_dont_use $slow_buffers
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+source flow/cpr_tile/internal_hold.tcl
 unset_dont_use $slow_buffers
 detailed_placement
 check_placement -verbose

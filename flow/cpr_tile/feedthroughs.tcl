@@ -2,6 +2,8 @@
 # The window tracks and slot buses that pass through the tile share their input with registers here, which need
 # tens of ps of hold at FF. The buffers from such an input to its output are kept as they are, and the registers
 # are moved behind a buffer of their own, so that hold repair pads only their branch and the 60 ps pin to pin stay.
+# Where the release names cells for the slot buses, their first buffer, which also drives the branch, and the rest
+# get those sizes.
 set block [ord::get_db_block]
 set branch_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set kept 0
@@ -46,9 +48,13 @@ foreach port [get_ports {eb_t0_out* wb_t0_out* dq_eb_out* dq_wb_out* vb_out*}] {
     }
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setDoNotTouch 1
+      if {![$iterm isOutputSignal]} continue
+      set buffer [$iterm getInst]
+      if {[llength $slot_feedthrough_cells] && [regexp {^(dq_eb|dq_wb|vb)_out} [get_full_name $port]]} {
+        set first [expr {[[$buffer findITerm A] getNet] eq [lindex $chain end]}]
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $slot_feedthrough_cells [expr {!$first}]]]
       }
+      $buffer setDoNotTouch 1
     }
     incr kept
   }

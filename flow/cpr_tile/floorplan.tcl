@@ -21,6 +21,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {sqrt($cell_area / $utilization / $height_per_width)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {2 * int(ceil($height_per_width * $sites * $site_width / $row_height / 2))}]
+
+# A later release of the same tile keeps the released core, so that its outline, pins and abstract stay.
+if {$keep_outline} {
+  lassign $released_core sites rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "Outline: cells %.1f um2, core %.3f x %.3f um, %d rows of %d sites" \

@@ -18,6 +18,7 @@ repair_timing -setup -setup_margin $setup_margin
 set slow_buffers [get_lib_cells {*/BUF*_L */HB*_L}]
 set_dont_use $slow_buffers
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+source flow/cpr_tile/internal_hold.tcl
 unset_dont_use $slow_buffers
 detailed_placement
 check_placement -verbose
@@ -50,7 +51,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0
 set_dont_use $slow_buffers
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+source flow/cpr_tile/internal_hold.tcl
 unset_dont_use $slow_buffers
+source flow/cpr_tile/hold_trim.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -58,6 +61,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $repor
 set report [open $reports/route_drc.rpt]
 puts "Router violations: [regexp -all -line {^\s*violation type} [read $report]]"
 close $report
+source flow/cpr_tile/vt_recovery.tcl
 source flow/cpr_tile/slvt.tcl
 
 source flow/common/save.tcl

@@ -2,6 +2,9 @@
 set utilization 0.54
 set height_per_width 3.0
 set core_margin 1.08
+
+# The core of release 1.0, in sites and rows, which later releases keep.
+set released_core {843 506}
 set tap_distance 25
 
 # PINS
@@ -36,6 +39,24 @@ set clock_max_slew 40
 # Hold inside the tile is kept 8 ps clear, because flat timing with the top reads it a few ps worse.
 set setup_margin 5
 set hold_margin 8
+
+# RELEASE 1.2
+# Later releases keep the released outline. Release 1.2 keeps paths between the tile's own registers 15 ps clear of
+# hold, because flat timing reads paths between two clock gates about 7 ps worse than the tile's own view. On the
+# extracted wires it gives smaller delay cells to ports whose setup is under 10 ps and sets back to LVT each SLVT
+# cell whose paths keep 20 ps, and its slot bus feedthroughs get larger buffers for their 60 ps pin to pin.
+set release [expr {[info exists ::env(FLOW_RELEASE)] ? $::env(FLOW_RELEASE) : "1.0"}]
+set keep_outline [expr {$release ne "1.0"}]
+set internal_hold_margin $hold_margin
+set trim_setup_target 0
+set recovery_margin 0
+set slot_feedthrough_cells {}
+if {$release eq "1.2"} {
+  set slot_feedthrough_cells {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+  set internal_hold_margin 15
+  set trim_setup_target 10
+  set recovery_margin 20
+}
 
 # ROUTING
 set route_adjustment 0.25
