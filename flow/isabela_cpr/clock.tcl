@@ -101,6 +101,20 @@ foreach level {1 2 3} cell [lrange $trunk_cells 1 end] {
   dict set levels $level $drivers
 }
 
+# A root of its own for the east half, beside the first one, takes the level-1 buffer of channel 12 off the west
+# root's net.
+if {$split_root} {
+  set east_root [place_in_channel clock_root_east [lindex $trunk_cells 0] 8 east $clock_y]
+  connect $east_root A $entry_net
+  set east_net [odb::dbNet_create $block clock_root_east_out]
+  connect $east_root Y $east_net
+  set east_level [$block findInst clock_l1_12]
+  [$east_level findITerm A] disconnect
+  connect $east_level A $east_net
+  lappend trunk $east_root
+  lappend trunk_nets $east_net
+}
+
 # LEAVES
 foreach tile $tiles {
   set slot [lsearch $tiles $tile]

@@ -25,8 +25,35 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers of the control: $buffered"
 
+# CONTROL REGION
+# Where the release asks for it, the control's cells are kept west of channel 0. Timing-driven placement of release
+# 1.1's control otherwise drew a cone of the announcement logic to the free rows at the east end of the row, some
+# 930 um from its registers. Tie cells stay free, since those of the east end belong beside the last tile.
+if {$control_region} {
+  set tile_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : [continue]} }]]
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block control]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] [$core yMin] \
+    [expr {$tile_west - round($channel_width * [$block getDbUnitsPerMicron])}] [$core yMax]
+  set group [odb::dbGroup_create $region control]
+  set grouped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$inst isFixed] || [string match TIE* [$master getName]]} continue
+    $group addInst $inst
+    incr grouped
+  }
+  puts "Control region: $grouped cells"
+}
+
 # PLACEMENT
+# The region serves global placement alone: legalization would keep repair's new buffers out of it.
 global_placement -timing_driven -density $place_density
+if {$control_region} {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # REPAIR
 # Scan enable is held low by the functional constraints, which would leave its net without buffers to the scan
@@ -54,11 +81,13 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 0
   set label [string map {[ _ ] {}} [$bterm getName]]
   set location {}
+  set cell $port_buffer
   if {[string match eq_data* [$bterm getName]]} {
     set box [$bterm getBBox]
     set location [list -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] $band]]
+    set cell $symbol_buffer
   }
-  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] \
     -buffer_name port_$label -net_name port_${label}_net {*}$location]]
   $inst setDoNotTouch 1
   incr buffered

@@ -64,6 +64,20 @@ set clock_max_slew 50
 set output_hold_cell HB1xp67_ASAP7_75t_L
 set output_hold_margin 15
 
+# RELEASE 1.2
+# Release 1.2 gives the symbols the smallest port buffer, since the tile's own input buffer stands a few um below
+# it, and gives each half of the row a root buffer of its own, so that both halves reach their level-1 buffers
+# together. Its control is placed inside the control region.
+set release [expr {[info exists ::env(FLOW_RELEASE)] ? $::env(FLOW_RELEASE) : "1.0"}]
+set symbol_buffer $port_buffer
+set split_root 0
+set control_region 0
+if {$release eq "1.2"} {
+  set symbol_buffer BUFx2_ASAP7_75t_L
+  set split_root 1
+  set control_region 1
+}
+
 # ROUTING AND FILL
 set route_adjustment 0.3
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

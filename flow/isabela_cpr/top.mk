@@ -61,7 +61,7 @@ top-route: $(TOP)/7_route.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds top-reports top-checks
 
 $(TOP_STAMPS)/1_floorplan.sha1: $(TOP)/synth/isabela_cpr.v flow/isabela_cpr/floorplan.tcl $(TOP_COMMON) FORCE
-	$(call stamp,$(VT) $(TOP_TILE_HASH))
+	$(call stamp,$(VT) $(TOP_TILE_HASH) $(FLOW_RELEASE))
 
 $(TOP)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.sha1
 	mkdir -p $(TOP)/logs $(TOP)/reports
@@ -71,7 +71,7 @@ $(TOP)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.sha1
 # $(call top_stage,STAGE,PREVIOUS,SCRIPT[,SETTINGS]); SETTINGS are more FLOW_ variables for the stage.
 define top_stage
 $(TOP_STAMPS)/$(1).sha1: $(TOP)/$(2).odb $(3) $(TOP_COMMON) FORCE
-	$$(call stamp,$$(VT) $$(TOP_TILE_HASH) $(4))
+	$$(call stamp,$$(VT) $$(TOP_TILE_HASH) $$(FLOW_RELEASE) $(4))
 
 $(TOP)/$(1).odb: $(TOP_STAMPS)/$(1).sha1
 	$$(TOP_ENV) $(4) FLOW_INPUT=$(TOP)/$(2).odb FLOW_OUTPUT=$(TOP)/$(1) \

@@ -15,7 +15,8 @@ CHECK_TILE_LEF ?= build/cpr_tile/abstract/cpr_tile.lef
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Parasitics of each level at a corner (SS or FF).
-check_tile_spef = build/cpr_tile/views/cpr_tile_$(1).spef
+CHECK_TILE_VIEWS ?= build/cpr_tile/views
+check_tile_spef = $(CHECK_TILE_VIEWS)/cpr_tile_$(1).spef
 CHECK_TOP_SPEF ?= build/isabela_cpr/final.spef
 check_top_spef = $(CHECK_TOP_SPEF)
 

@@ -158,6 +158,22 @@ foreach side {max min} kind {setup hold} {
   }
 }
 
+# BLOCK PORTS
+# The worst functional paths from the equalizer's symbols and to the derotator's phases, on the checked sides.
+if {$flat(mode) eq "func"} {
+  foreach side $flat(checked) {
+    set kind [expr {$side eq {max} ? {setup} : {hold}}]
+    foreach {name direction ports} {eq_data from eq_* dr_phase to dr_*} {
+      set path [find_timing_paths -path_delay $side -$direction [get_ports $ports] -group_path_count 1]
+      if {![llength $path]} {
+        fail "no $kind path $direction $ports in $flat(mode) at $flat(corner)"
+      }
+      puts [format "flat_timing: %-5s %-6s %s  %-8s worst slack %9.2f ps" $flat(mode) $kind $flat(corner) $name \
+        [get_property [lindex $path 0] slack]]
+    }
+  }
+}
+
 # PATHS
 # The worst paths of the checked sides go to a report of their own, clock paths expanded, for the run records.
 if {[info exists ::env(TIMING_PATHS)]} {
