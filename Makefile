@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all views ci ci-top-function ci-tile signoff record pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
+.PHONY: all views ci ci-top-function ci-tile signoff record signoff-1.1 record-1.1 pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
   tile-abstract tile-equivalence tile-early tile-clean FORCE
 
 all: tile-final tile-views tile-equivalence tile-early top-final views
@@ -231,10 +231,12 @@ $(TILE)/equivalence/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v 
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# The test command. Two chains run side by side with their threads pinned: the top's lock, design, bench, coverage
-# and mutant checks, and the lock, design and bench checks of release 1.1 with the tile's, followed by the tile flow through placement with its floorplan and scan check,
-# equivalence of the placed tile with the RTL, and the early sign-off of both levels (the tile on its placed layout,
-# the top on its synthesized netlist, timed with the tile's own views).
+# The test command. Two chains run side by side with their threads pinned. One runs the lock, design, bench,
+# coverage and mutant checks of release 1.0's top and the lock, design and bench checks of the tops of releases 1.1
+# and 1.2. The other runs those of release 1.0's tile and of release 1.2's tile, which the newest release uses, with
+# its coverage and mutants, then that tile's flow through placement with its floorplan and scan check, equivalence of
+# the placed tile with the RTL, and the early sign-off of release 1.2 at both levels (the tile on its placed layout,
+# the top on its synthesized netlist, timed with the new tile's own views).
 SIGNOFF ?= signoff
 CI := build/ci
 CI_TOP_THREADS ?= 8
@@ -242,31 +244,54 @@ CI_TILE_THREADS ?= 6
 
 ci:
 	$(SIGNOFF) lock
+	$(MAKE) eco-sources lp-sources
 	$(MAKE) -j2 --output-sync=target ci-top-function ci-tile
 
 ci-top-function:
 	$(SIGNOFF) run signoff/isabela_cpr.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_THREADS) \
 	  --out $(CI)/top
+	$(SIGNOFF) run signoff/isabela_cpr_eco.toml --only lock,design,bench -j $(CI_TOP_THREADS) --out $(CI)/eco
+	$(SIGNOFF) run signoff/isabela_cpr_lp.toml --only lock,design,bench -j $(CI_TOP_THREADS) --out $(CI)/lp
 
 ci-tile:
-	$(MAKE) eco-sources
-	$(SIGNOFF) run signoff/isabela_cpr_eco.toml --only lock,design,bench -j $(CI_TILE_THREADS) --out $(CI)/eco
-	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_TILE_THREADS) \
-	  --out $(CI)/tile
-	$(MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-place check-outline tile-equivalence-placed
-	$(SIGNOFF) run signoff/cpr_tile.toml --early $(TILE)/5_place.def -j $(CI_TILE_THREADS) --out $(CI)/tile_early
-	$(MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-views top-synth
-	$(SIGNOFF) run signoff/isabela_cpr.toml --early $(TOP)/synth/isabela_cpr.v -j $(CI_TILE_THREADS) \
-	  --out $(CI)/top_early
+	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench -j $(CI_TILE_THREADS) --out $(CI)/tile
+	$(SIGNOFF) run signoff/cpr_tile_lp.toml --only lock,design,bench,coverage,mutants -j $(CI_TILE_THREADS) \
+	  --out $(CI)/tile_lp
+	$(LP_TILE_MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-place tile-equivalence-placed
+	$(MAKE) CHECK_TILE_DEF=$(LP_TILE)/5_place.def check-outline
+	$(SIGNOFF) run signoff/cpr_tile_lp.toml --early $(LP_TILE)/5_place.def -j $(CI_TILE_THREADS) \
+	  --out $(CI)/tile_lp_early
+	$(LP_TILE_MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-views
+	$(LP_TOP_MAKE) -j1 THREADS=$(CI_TILE_THREADS) top-synth
+	$(SIGNOFF) run signoff/isabela_cpr_lp.toml --early $(LP)/synth/isabela_cpr.v -j $(CI_TILE_THREADS) \
+	  --out $(CI)/top_lp_early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, release 1.0 and the ECO of release 1.1, then the sign-off command on each
-# under the release bars, one run at a time, and the project's own checks on both tops. The release bars compare
-# the main figures with runs/signoff.csv, which make record writes in runs of its own after a change that moves them.
+# Release 1.2 from a clean checkout: the tile and the top to GDS, then the sign-off command on each under the release
+# bars, one run at a time, and the project's own checks on its layouts. The release bars compare the main figures
+# with runs/signoff.csv, which make record writes in runs of its own after a change that moves them. Releases 1.0
+# and 1.1 keep their own target, signoff-1.1.
 SIGNOFF_THREADS ?= 14
-RECORDED ?= cpr_tile isabela_cpr isabela_cpr_eco
+RECORDED ?= cpr_tile_lp isabela_cpr_lp
 
-signoff: all top-final eco-final eco-views
+signoff: lp-top lp-views
+	status=0; \
+	for config in cpr_tile_lp isabela_cpr_lp; do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	$(MAKE) lp-checks || status=1; \
+	exit $$status
+
+record: lp-top
+	for config in $(RECORDED); do \
+	  $(SIGNOFF) run signoff/$$config.toml --record -j $(SIGNOFF_THREADS) || exit 1; \
+	done
+
+# Releases 1.0 and 1.1: every level to GDS, release 1.0 and the ECO of release 1.1, the sign-off command on each
+# under the release bars and the project's own checks on both tops.
+RECORDED_1_1 ?= cpr_tile isabela_cpr isabela_cpr_eco
+
+signoff-1.1: all top-final eco-final eco-views
 	status=0; \
 	for config in cpr_tile isabela_cpr isabela_cpr_eco; do \
 	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_THREADS) || status=1; \
@@ -275,8 +300,8 @@ signoff: all top-final eco-final eco-views
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
-record: all top-final eco-final
-	for config in $(RECORDED); do \
+record-1.1: all top-final eco-final
+	for config in $(RECORDED_1_1); do \
 	  $(SIGNOFF) run signoff/$$config.toml --record -j $(SIGNOFF_THREADS) || exit 1; \
 	done
 

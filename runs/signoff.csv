@@ -13,6 +13,20 @@ cpr_tile,setup_slack_ns,0.003109
 cpr_tile,synth_cells,25481
 cpr_tile,timed_endpoints,14628
 cpr_tile,wire_length_um,115542
+cpr_tile_lp,bench_cycles,2565
+cpr_tile_lp,cell_area_um2,4181.41
+cpr_tile_lp,core_area_um2,6219.22
+cpr_tile_lp,die_area_um2,6617.31
+cpr_tile_lp,excepted_endpoints,390
+cpr_tile_lp,exceptions,14
+cpr_tile_lp,hold_slack_ns,0.006478
+cpr_tile_lp,max_delays_ns,11.9306
+cpr_tile_lp,period_ns,0.941
+cpr_tile_lp,power_mw,15.8511
+cpr_tile_lp,setup_slack_ns,0.002561
+cpr_tile_lp,synth_cells,26932
+cpr_tile_lp,timed_endpoints,14960
+cpr_tile_lp,wire_length_um,121664
 isabela_cpr,bench_cycles,2999
 isabela_cpr,bench_latency_cycles,20
 isabela_cpr,bench_symbols_per_cycle,128
@@ -47,3 +61,20 @@ isabela_cpr_eco,synth_cells,8736
 isabela_cpr_eco,throughput_gbd,136.026
 isabela_cpr_eco,timed_endpoints,29264
 isabela_cpr_eco,wire_length_um,190089
+isabela_cpr_lp,bench_cycles,2999
+isabela_cpr_lp,bench_latency_cycles,20
+isabela_cpr_lp,bench_symbols_per_cycle,128
+isabela_cpr_lp,cell_area_um2,2304.68
+isabela_cpr_lp,core_area_um2,137277
+isabela_cpr_lp,die_area_um2,142058
+isabela_cpr_lp,excepted_endpoints,2144
+isabela_cpr_lp,exceptions,22
+isabela_cpr_lp,hold_slack_ns,0.008254
+isabela_cpr_lp,max_delays_ns,5.941
+isabela_cpr_lp,period_ns,0.941
+isabela_cpr_lp,power_mw,257.664
+isabela_cpr_lp,setup_slack_ns,0.046464
+isabela_cpr_lp,synth_cells,8769
+isabela_cpr_lp,throughput_gbd,136.026
+isabela_cpr_lp,timed_endpoints,29264
+isabela_cpr_lp,wire_length_um,187225
