@@ -203,7 +203,7 @@ HANDOFF := build/views
 HANDOFF_FILES :=
 
 # $(call handoff,FILE,SOURCE,LEVEL,KIND[,CORNER]); $(call handoff_view,LEVEL,CORNER,EXTENSION,KIND) for a file of
-# the level's views folder.
+# the level's views folder. Each level's files come from its build folder, TILE or TOP.
 define handoff
 HANDOFF_FILES += $(1):$(3):$(4):$(or $(5),-)
 
@@ -211,12 +211,13 @@ $(HANDOFF)/$(1): $(2)
 	@mkdir -p $(HANDOFF)
 	cp $$< $$@
 endef
-handoff_view = $(call handoff,$(1)_$(2).$(3),build/$(1)/views/$(1)_$(2).$(3),$(1),$(4),$(2))
+level_folder = $(if $(filter cpr_tile,$(1)),$(TILE),$(TOP))
+handoff_view = $(call handoff,$(1)_$(2).$(3),$(call level_folder,$(1))/views/$(1)_$(2).$(3),$(1),$(4),$(2))
 
 $(foreach level,cpr_tile isabela_cpr,\
-  $(eval $(call handoff,$(level).gds,build/$(level)/final.gds,$(level),gds)) \
-  $(eval $(call handoff,$(level).lef,build/$(level)/abstract/$(level).lef,$(level),lef)) \
-  $(eval $(call handoff,$(level).v,build/$(level)/final.v,$(level),netlist)) \
+  $(eval $(call handoff,$(level).gds,$(call level_folder,$(level))/final.gds,$(level),gds)) \
+  $(eval $(call handoff,$(level).lef,$(call level_folder,$(level))/abstract/$(level).lef,$(level),lef)) \
+  $(eval $(call handoff,$(level).v,$(call level_folder,$(level))/final.v,$(level),netlist)) \
   $(foreach mode,func shift,\
     $(eval $(call handoff,$(level).$(mode).sdc,constraints/$(level).$(mode).sdc,$(level),sdc-$(mode)))) \
   $(foreach corner,$(VIEW_CORNERS),\

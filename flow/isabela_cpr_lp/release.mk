@@ -107,7 +107,7 @@ LP_HANDOFF := build/views_1.2
 .PHONY: lp-views
 
 lp-views: lp-top
-	$(LP_TOP_MAKE) TILE=$(LP_TILE) HANDOFF=$(LP_HANDOFF) views
+	$(LP_TOP_MAKE) TILE=$(LP_TILE) TILE_FILES='$(LP_TILE_FILES)' HANDOFF=$(LP_HANDOFF) views
 
 # OWN CHECKS
 # The project's own checks of release 1.0, run on the layouts, netlists, parasitics and views of release 1.2, the
