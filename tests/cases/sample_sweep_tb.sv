@@ -63,6 +63,27 @@ module sample_sweep_tb;
       loads++;
   end
 
+  // The middle-ring flag against its definition, so that no sample goes through the CORDIC in vain.
+  int flags = 0;
+
+  always @(posedge clk) begin
+    int larger;
+    int smaller;
+    logic expected;
+
+    larger = sample_i < 0 ? -int'(sample_i) : int'(sample_i);
+    smaller = sample_q < 0 ? -int'(sample_q) : int'(sample_q);
+    if (smaller > larger) begin
+      int swapped;
+      swapped = larger;
+      larger = smaller;
+      smaller = swapped;
+    end
+    expected = (larger >= 75 || larger + smaller >= 107) && 2 * larger + smaller <= 239;
+    if (u_cordic.middle !== expected)
+      flags++;
+  end
+
   // RUN
   int sent_i [$];
   int sent_q [$];
@@ -100,8 +121,9 @@ module sample_sweep_tb;
         sent_q.push_back(int'($signed(sample_q)));
       end
     end
-    $display("%0d samples, %0d masked, %0d mismatches, %0d loads of a held register", 65536, middle, errors, loads);
-    if (errors != 0 || loads != 0)
+    $display("%0d samples, %0d masked, %0d mismatches, %0d loads of a held register, %0d wrong middle-ring flags",
+             65536, middle, errors, loads, flags);
+    if (errors != 0 || loads != 0 || flags != 0)
       $error("SWEEP FAIL");
     else
       $display("SWEEP PASS");
