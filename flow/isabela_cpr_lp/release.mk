@@ -137,3 +137,15 @@ lp-checks: lp-sources
 	  POWER_TOP_NETLIST=$(LP)/final.v POWER_TOP_SPEF=$(LP)/final.spef POWER_TOP_DEF=$(LP)/final.def \
 	  POWER_TOP_REPORT=build/signoff/isabela_cpr_lp/report.json check-power || status=1; \
 	exit $$status
+
+# PICTURES
+# The layouts of release 1.2, drawn as release 1.0's are (make lp-pictures).
+.PHONY: lp-pictures
+
+lp-pictures: runs/pictures/cpr_tile_1.2.png runs/pictures/isabela_cpr_1.2.png
+
+runs/pictures/cpr_tile_1.2.png: $(LP_TILE)/final.gds flow/common/picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=300 -r flow/common/picture.py
+
+runs/pictures/isabela_cpr_1.2.png: $(LP)/final.gds flow/common/picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=1600 -r flow/common/picture.py
