@@ -294,3 +294,39 @@ chain 91 s, the clock tree cases 57 to 80 s, the flat timing sessions 32 to 42 s
 the changes to the reset and flat timing checks. Run on their own, the two annotation cases took 48 and 54 s,
 ``bad-reset-x-release`` took 4 s, and the four sessions of ``check-flat-timing`` on the good layouts took 33 to 43 s
 each with about 2.2 GB.
+
+Sample sweep of release 1.2
+---------------------------
+
+``make lp-sample-sweep`` runs all 65,536 sample pairs through release 1.2's sample CORDIC and unit vector against the
+model, and checks that a middle-ring sample holds the CORDIC's registers and that each middle-ring flag matches its
+definition. Each bad input is a copy of the patched ``cpr_sample_cordic.sv`` with one edit, given to the sweep by
+``SWEEP_RTL``. The first three edits are the mutants that survived the sign-off command's runs of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 44 6
+
+   * - bad input
+     - expected failure
+     - what the check printed
+     - result
+   * - the bound of ``2 max + min`` raised from 239 to 240
+     - wrong vectors
+     - 27,680 masked, 12 mismatches (first ``I 0 Q 120``), 320 wrong middle-ring flags
+     - pass
+   * - the enable of the step 2 gate tied high (``middle`` stuck at 0 in ``!middle``)
+     - loads of held registers
+     - 19,652 loads of a held register
+     - pass
+   * - the enable of the step 3 gate without ``!middle_b``
+     - loads of held registers
+     - 19,652 loads of a held register
+     - pass
+   * - ``u1 >= 107`` stuck at 0 in the middle-ring test
+     - wrong flags
+     - 3,612 wrong middle-ring flags
+     - pass
+
+On the patched RTL the sweep gave 27,668 masked samples, no mismatch, no load of a held register and no wrong flag.
+The last three edits change no vector, so only the checks of the held registers and the flags see them.

@@ -23,7 +23,7 @@ level              total      internal   switching leakage    clock        seque
 ================== ========== ========== ========= ========== ============ =============== ==========
 tile               17.844     10.612     7.136     0.096      1.823        7.088           8.933
 top, own cells     5.338      3.561      1.753     0.024      0.771        0.426           4.140
-top figure         290.835    16 tiles at 17.844 (285.497) and the top's own cells
+top figure         290.835                                                                 16 tiles at 17.844 (285.497) and the top's own cells
 ================== ========== ========== ========= ========== ============ =============== ==========
 
 The tile by cell class:
@@ -82,3 +82,122 @@ What the breakdown says:
   measures: the wrap taps of the delay lines serve slots 0 to 3, 14 and 15.
 - At the top, the control's own cells take 5.34 mW, of which 3.09 mW is the port buffers (2.59 mW the 4,096
   ``eq_data`` buffers, BUFx4) and 0.71 mW the cells on ``dr_phase`` that hold its hold at the derotator.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+The tile of release 1.2 is the tile's RTL with ``eco/power_rtl.patch`` applied after the hysteresis patches, laid out
+by the tile's flow with the settings of release 1.2 inside release 1.0's outline. The figures below are from the
+sign-off command's runs with ``--record`` on the layouts of commit 5092d31, which the release run of commit 4d40418
+rebuilt with the same final DEFs and gave the same figures (``runs/release_1_2.rst``).
+
+Sign-off figures, mW:
+
+================== ========== ========== ========= ========== ============ =============== ==========
+level              total      internal   switching leakage    clock        sequential      logic
+================== ========== ========== ========= ========== ============ =============== ==========
+tile, release 1.1  17.844     10.612     7.136     0.096      1.823        7.088           8.933
+tile, release 1.2  15.851     9.286      6.486     0.079      1.914        5.798           8.140
+top's own, 1.1     5.338      3.561      1.753     0.024      0.771        0.426           4.140
+top's own, 1.2     4.046      2.354      1.670     0.022      0.659        0.424           2.964
+top figure, 1.1    290.835                                                                 16 tiles at 17.844 (285.497) and the top's own cells
+top figure, 1.2    257.664                                                                 16 tiles at 15.851 (253.618) and the top's own cells
+================== ========== ========== ========= ========== ============ =============== ==========
+
+The tile by cell class:
+
+==================== ================ ================ =====================================================
+class                release 1.1      release 1.2      what changed
+==================== ================ ================ =====================================================
+registers            3,375, 7.088     3,423, 5.798     clock gates in the sample CORDIC, unit vectors,
+                                                       statistics and unwrap; 418 SLVT registers (577)
+logic                21,582, 7.537    22,846, 6.611    fewer switching inputs behind held registers; 1,491
+                                                       SLVT cells (4,618)
+clock tree buffers   141, 1.805       186, 1.780       more gated branches
+port buffers         1,149, 0.692     1,163, 0.682
+hold buffers         2,436, 0.424     3,592, 0.594     15 ps between the tile's own registers
+repair buffers       690, 0.280       640, 0.252
+clock gates          10, 0.018        80, 0.134        70 gates of the patch
+==================== ================ ================ =====================================================
+
+The tile by unit, mW:
+
+==================== ========= ========= ======= =============================================================
+unit                 1.1       1.2       gain    cause
+==================== ========= ========= ======= =============================================================
+sample CORDIC        4.521     3.491     1.030   middle-ring samples hold steps 2 to 6, the angle register
+                                                 loads only for kept samples of accepted frames
+unit vector          1.282     0.653     0.629   a vector loads only for a kept sample of an accepted frame
+statistics           0.942     0.814     0.128   the inner chain words load only on a change
+unwrap               0.663     0.551     0.112   the near captured increments and slot masks load only on a
+                                                 change
+block CORDIC         2.402     2.279     0.123   threshold recovery
+window               1.851     1.790     0.061   threshold recovery
+exchange             1.991     1.929     0.062   threshold recovery
+block sum            0.296     0.379     -0.083  the keep flags, registered with the vectors
+clock tree           1.805     1.780     0.025
+rest                 2.091     2.185     -0.094  input register, sample power, feedthroughs, announcements and
+                                                 ports
+==================== ========= ========= ======= =============================================================
+
+The block's figure drops by 16 x 1.993 mW for the tiles and 1.29 mW at the top, where the 4,096 ``eq_data``
+buffers became BUFx2 (1.43 mW for 2.59), since the tile's own input buffer stands a few um below each of them.
+``dr_phase`` keeps its hold cells (0.70 mW) because the common delay at the clock entry is not used (below).
+
+Steps and what each gave
+------------------------
+
+Each step was judged with the tile's sign-off checks ``slack``, ``power`` and ``electrical`` on a trial layout, in
+this order. The flow's own estimate at placement (``make lp-estimate``: the placed netlist simulated from the same
+run and time as the sign-off power, read at TT) gave 15.77 mW on the released layout of release 1.2, against the
+sign-off command's 15.85 mW, with the clock tree still ideal; the earlier variants of the patch were compared with
+it at placement before they were laid out. The RTL steps change synthesis, so the layout after them differs in places that the step does not touch,
+by up to 0.4 mW.
+
+=========================================== ======== ========= ======== ====== ===================================
+step                                        power mW setup ps  hold ps  SLVT   note
+=========================================== ======== ========= ======== ====== ===================================
+release 1.1                                 17.844   +3.1      +8.5     30.2%
+power patch, hold 15 ps inside, hold trim   15.796   -2.5      +10.0    24.0%  slot bus capture misses setup
+statistics words as registers (P3)          16.155   -5.7      +4.4     31.9%  new layout; feedthrough and
+                                                                                announcement misses
+every register LVT (rejected)               16.020   -7.2      +8.5     31.3%  the slot bus launch misses
+threshold recovery (P5)                     15.768   -5.7      +4.4     8.5%
+slot bus feedthrough buffers (P7)           15.771   -3.4      +4.4     8.4%   announcement enable misses
+announcement register ungated (P2)          15.783   -1.9      +8.1     11.5%  new layout; two outputs miss
+hold trim on outputs (P4)                   15.787   +2.6      +8.3     11.5%  top's ``dr_phase`` misses (P6)
+hold and delay cells kept SLVT (P6)         15.851   +2.6      +6.5     20.5%  release 1.2
+=========================================== ======== ========= ======== ====== ===================================
+
+Earlier trial layouts of less complete versions of the patch, before the flow steps above, gave 17.20 and 16.10 mW.
+Two other changes were tried and dropped: merging the CORDIC's steps into fewer register stages added more logic
+than it saved, and taking out the input register let synthesis relax the clock and use 32.1% SLVT. Repair's own
+power recovery (``repair_timing -recover_power``) gave back only 0.07 mW, since the flow reads the port paths too
+late to spare any slack.
+
+The common delay at the clock entry
+-----------------------------------
+
+The derotator's registers are clocked 595 ps after the block's clock pin, and the block's from about 410 ps, so the
+phases carry some 370 ps of hold cells, 0.70 mW at the top. A trial top delayed the whole tree behind its entry by
+five BUFx4 in channel 8, to put the tiles' registers at about 550 ps. Flat timing of that trial, with the tile of
+release 1.2:
+
+==================================== ============= ============
+figure                               release 1.1   trial
+==================================== ============= ============
+``eq_*`` setup at SS                 +251.9 ps     +189.3 ps
+``dr_*`` setup at SS                 +4.02 ps      +119.3 ps
+``eq_*`` hold at FF                  +26.03 ps     +21.89 ps
+``dr_*`` hold at FF                  +2.99 ps      +4.36 ps
+block insertion at SS                410 to 436 ps 528 to 573 ps
+top tree, pin to tile pins           292.5 ps      434.0 ps
+block skew, clock tree check         70.5 ps       113.6 ps
+==================================== ============= ============
+
+The phases gained the delay in setup, as planned, and the symbols' hold held. But the top's clock tree check takes
+early and late derates along the whole path from the pin, so the common delay adds a tenth of itself to the skew it
+reads, which rose to 113.6 ps against the 100 ps limit. Release 1.2 therefore keeps the clock entry of release 1.1,
+and its phases keep their hold cells. Its top tree gives each half of the row a root buffer of its own: at SS the
+tile pins of the east half then arrive 272 to 275 ps, those of the west half 279 to 283 ps (release 1.0, rebuilt:
+285 to 288 and 287 to 291 ps), and the level-1 buffers' inputs, which lay within 1 ps in release 1.0, 110 and 114 ps.

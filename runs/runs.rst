@@ -26,6 +26,13 @@ top   2278618   1.1 release, FAIL    +36.9        0          +4.9         0     
 tile  28b74b8   release run, PASS    +3.1         0          +8.5         0          0        29,383    3,937
 top   28b74b8   release run, PASS    +58.8        0          +7.2         0          0        17,880    2,373
 top   28b74b8   1.1 release, PASS    +36.9        0          +4.9         0          0        18,333    2,432
+tile  trial     1.2 first layout     -2.5         n/a        +10.0        0          n/a      32,186    n/a
+tile  trial     1.2 words, FAIL      -5.7         n/a        +4.4         0          n/a      32,029    n/a
+top   trial     1.2 entry delay      +5.22 flat   0          +4.36 flat   0          n/a      n/a       n/a
+tile  5092d31   1.2 record, PASS     +2.6         0          +6.5         0          0        31,930    4,181
+top   5092d31   1.2 record, PASS     +46.5        0          +8.3         0          not run  18,102    2,305
+tile  4d40418   1.2 release, PASS    +2.6         0          +6.5         0          0        31,930    4,181
+top   4d40418   1.2 release, PASS    +46.5        0          +8.3         0          0        18,102    2,305
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
@@ -48,8 +55,15 @@ Records
 - ``release_1_1_eco.rst``: release 1.1, the hysteresis ECO on the routed top of release 1.0, its changes counted, the
   release run of both releases with SIGNOFF PASS at every level, the worst flat paths of both releases and the DRC
   windows judged over several draws.
+- ``power_1_2.rst``: the power breakdown of release 1.1, each step of release 1.2 with what it gave, the breakdown of
+  release 1.2, and the common delay at the clock entry that was tried and not kept.
+- ``release_1_2.rst``: the release run of release 1.2 with SIGNOFF PASS at both levels, the own checks on its
+  layouts, the rebuild of releases 1.0 and 1.1, and the DRC windows judged over several draws.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
 in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for both levels of release 1.0 in the third
-clean run, and for the top of release 1.1 on the layout of commit 2278618; the release runs compare with them.
+clean run, for the top of release 1.1 on the layout of commit 2278618, and for both levels of release 1.2 on the
+layouts of commit 5092d31; the release runs compare with them. Rows marked trial are layouts of uncommitted states
+while release 1.2 was worked out (``runs/power_1_2.rst``); their timing is the sign-off command's, flat where it says
+so.
 The top's DRC count is of markers in the windows that the deck sampled.
