@@ -127,3 +127,61 @@ H6   minor    The bits cannot be read, so with thresholds out of order  None: wi
               a test sees only their count, one decision later.         release 1.0. The reference model keeps the bits, and the  ``hyst_*`` run
                                                                         bench compares the class that they give
 ==== ======== ========================================================= ========================================================= ==========================================
+
+Release 1.2: power at the sustained workload
+--------------------------------------------
+
+The power patch of the tile and the flow changes of release 1.2 were worked through against the sample CORDIC's
+algorithm, the port budgets of both levels, the sign-off checks and the clock plan, and each was tried on a layout
+before it was kept. P1 and P3 were found by reading; the others come from trial layouts of both levels, whose figures
+are in ``runs/power_1_2.rst``. P9 to P11 answer weaknesses of release 1.1 found in its layouts and run records.
+
+==== ======== ========================================================= ========================================================= ==========================================
+ID   severity failing case                                              fix                                                       covered by
+==== ======== ========================================================= ========================================================= ==========================================
+P1   serious  A middle-ring test on the squared radius is not exact at  The test takes only samples that the ring select masks at ``make lp-sample-sweep`` (all 65,536
+              the ring's edges: 32 values of I^2 + Q^2 near radii 75    every angle (bounds on the larger magnitude of I and Q,   samples against the model, and no load of
+              and 117.5 hold samples that the ring select keeps at some on their sum and on twice the larger plus the smaller);   a held register)
+              angles and masks at others.                               every other sample goes through the CORDIC as before.
+P2   serious  A clock gate whose enable compares a port's value with    Registers that capture a port or drive one keep the       sign-off slack of ``cpr_tile_lp``
+              the register behind it puts a compare of up to 51 bits    ungated clock.
+              into a port budget: the end words of the statistics chain
+              missed setup at SS by 24 ps and the announcement register
+              by 3.4 ps.
+P3   minor    The statistics words on the gated and the ungated clock   Each word is a register of its own.                       sign-off rtl check of ``cpr_tile_lp``
+              were one array written on two clocks, which the sign-off
+              rtl check reads as a memory it cannot map.
+P4   serious  The hold cells padded on estimated wires held up to 17 ps On the extracted wires, each endpoint under 10 ps of      sign-off slack of ``cpr_tile_lp``
+              more than the margin at FF on the extracted wires, while  setup takes smaller delay cells in front of it, the
+              the setup of the slot bus capture registers at SS missed  smallest that keeps its hold within the 8 ps margin.
+              by 2.5 to 6 ps and of some outputs by 2 ps.
+P5   serious  The flow reads the tile's output paths about 20 ps worse  On the extracted wires, every SLVT cell off the clock     sign-off slack and power of
+              than sign-off, so its repairs swapped up to 31.9% of the  tree whose paths keep 20 ps of setup goes back to LVT;    ``cpr_tile_lp``; own Vt mix
+              cells to SLVT (limit 32%), some 0.4 mW more than the      hold and delay cells stay SLVT.
+              timing needs.
+P6   serious  The same change set every cell of the phases' output      Hold and delay cells are left out of the threshold        top's sign-off slack; own flat timing
+              paths that the tile's loose phase budget allowed to LVT,  recovery, which brings the phases' arc back to release
+              so the tile's clock to ``phase_data`` grew by 23 ps and   1.0's.
+              the top's own report read ``dr_phase`` setup at SS at
+              -6.2 ps.
+P7   minor    A slot bus feedthrough needs 61 ps pin to pin with two    The slot bus feedthroughs get a BUFx6f and a BUFx4f       sign-off slack of ``cpr_tile_lp``
+              BUFx3, and the reference register of its budget lies 5 ps before their buffers are frozen.
+              behind the mean arrival: setup at SS missed by 5.7 ps.
+P8   serious  Timing-driven placement of release 1.1's control with the The control's cells are held to the control region during top placement report; top's sign-off slack
+              new tile's views drew 75 cells of the announcement logic  global placement.
+              to the free rows at the east end, 930 um from their
+              registers: -2.1 ns of setup after placement.
+P9   serious  A common delay at the clock entry (five BUFx4, tiles'     None in release 1.2: the clock entry stays as in release  ``runs/power_1_2.rst``; top's clock tree
+              registers at about 550 ps) raised the flat ``dr_phase``   1.1, and the phases keep their hold cells.                check
+              setup at SS from +4.0 to +119.3 ps, but the block skew of
+              the top's clock tree check, with early and late derates
+              over the whole path from the pin, rose to 113.6 ps
+              against 100.
+P10  minor    Both level-1 buffers of the top tree hung on one root     Each half has a root buffer of its own. On the rebuilt    top's clock tree check (spread of the tile
+              buffer in channel 8, and the east half was read to reach  release 1.0 top the level-1 inputs lie within 1 ps at SS; pins, 12.2 ps of 30)
+              its level-1 buffer 15 ps after the west half.             with two roots the east half's tile pins arrive 8 ps
+                                                                        before the west half's, which the phases at the east end,
+                                                                        the block's worst setup paths, use.
+P11  minor    Flat hold inside tile 11 was +1.95 ps where the tile's    Paths between the tile's own registers are repaired to 15 own flat timing; sign-off hold of
+              own run gave +8.5 ps.                                     ps of hold.                                               ``cpr_tile_lp``
+==== ======== ========================================================= ========================================================= ==========================================

@@ -38,6 +38,12 @@ list: the tile's files are those of release 1.0, and the top's GDS, abstract, ne
 changed top's. Ports, pins, pin order, outline and constraints are unchanged, so ``doc/pin_order.csv`` holds for both
 releases.
 
+Release 1.2 lowers the power at the sustained workload and keeps release 1.1's function. ``make lp-views`` collects
+its views in ``build/views_1.2/`` under the same names and with the same list. Both levels are laid out anew: the
+tile inside release 1.0's outline with the same pins and abstract, and the top from release 1.1's RTL. Ports, pins,
+pin order, outline, constraints and the latency of 20 cycles are unchanged, so ``doc/pin_order.csv`` holds for it
+too. The block takes 298.3 mW at TT at the top bench's workload, against 319.3 mW for releases 1.0 and 1.1.
+
 Placement in the chip
 ---------------------
 

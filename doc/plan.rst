@@ -246,7 +246,9 @@ The latency from ``eq_data`` to ``dr_phase`` is 20 cycles for every tile, class 
 
 The RTL of release 1.0 is frozen at commit 431a749. A later change needs a reason from a report, a review or a failing
 test. Release 1.1 adds the hysteresis of the automatic class as a functional ECO of the top level: its RTL, model and
-bench changes are patches applied to a copy, so the frozen sources still build release 1.0.
+bench changes are patches applied to a copy, so the frozen sources still build release 1.0. Release 1.2 lowers the
+tile's power with a patch of the tile's RTL applied after them (Power in release 1.2); every port keeps its value
+in every cycle, and the stages of the table above stay where they show at a port.
 
 The ring
 --------
@@ -545,3 +547,45 @@ dropped 5.3%. The mesh therefore uses M6 straps of 0.416 um at a 5.4 um pitch, M
 M8 and M9 straps of 2.0 um (the widest those layers take) at 10.8 um and 43.2 um, one M9 pair for each bump column.
 Wider straps break the rule deck: no M7 wire may be over 0.64 um across, and the stacked vias from the M3 rail
 straps take M4 pads as tall as the M6 strap, which may be at most 0.48 um.
+
+Power in release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps release 1.1's function, ports, outline and pins, and lowers the power at the sustained workload.
+A register costs about 1.35 uW at TT for its clock pin alone whatever its data, so the changes stop the clock of
+registers whose next value is not needed or equals the one they hold (``runs/power_1_2.rst``):
+
+- A sample with ``max(|I|, |Q|) >= 75`` or ``|I| + |Q| >= 107``, and ``2 max(|I|, |Q|) + min(|I|, |Q|) <= 239``, lies
+  between radii 75 and 117.5, where the ring select masks every sample at every angle (all 65,536 samples are run
+  through the RTL against the model by ``make lp-sample-sweep``). Such a sample holds the CORDIC's registers of
+  steps 2 to 6, and its keep flag is forced low. At 20 dB this takes about 87% of the middle ring.
+- The angle register loads only for a kept sample of an accepted frame, and steps 5 and 6 only for accepted frames.
+- A unit vector loads only for a kept sample of an accepted frame. The block sum adds a vector only where its keep
+  flag, registered with the vector, is set, so a masked sample costs no load of zero.
+- The inner words of the statistics chain, the near half of the captured increment buses and the slot masks load
+  only when their next value differs from the one they hold. Registers that capture a port or drive one keep the
+  ungated clock, because a comparison on the clock gate's enable does not fit their port budgets.
+
+The tile keeps release 1.0's core of 843 sites by 506 rows, so its outline, pins and abstract are those of release
+1.0. Its flow adds four steps. Paths between the tile's own registers are repaired to 15 ps of hold, because flat
+timing reads paths between two clock gates about 7 ps worse than the tile's own view. The slot bus feedthroughs get
+a BUFx6f and a BUFx4f, which keep their 60 ps pin to pin. On the extracted wires, an endpoint under 10 ps of setup
+takes smaller delay cells in front of it while its hold keeps the 8 ps margin, and every SLVT cell whose paths keep
+20 ps of setup goes back to LVT, apart from hold and delay cells, which slow least from FF to SS in SLVT. The last
+step is needed because the flow reads the tile's output paths about 20 ps worse than sign-off, so its repairs swap
+far more cells to SLVT than the timing needs.
+
+Clock in release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The clock plan and its budgets are those of release 1.0. Each half of the row has its own root buffer in channel 8,
+so that neither level-1 buffer shares its driver with the other. At SS the east half's tile pins then arrive about
+8 ps before the west half's (3 ps in release 1.0), and the phases at the east end, the block's worst setup paths,
+gain that. The top's clock tree check reads a spread of 12.2 ps over the tile pins, within the 30 ps budget. A common delay at the clock entry, which would bring the block's registers nearer the
+derotator's 595 ps and shorten the phases' hold cells, was tried and is not used (``runs/power_1_2.rst``): with the
+tiles' registers at about 550 ps, the block skew that the top's clock tree check reads rose to 113.6 ps against
+100 ps, since that check takes early and late derates along the whole path from the pin.
+
+The top's control is placed inside the control region, west of channel 0. Without the region, timing-driven
+placement with the new tile's views drew a cone of the announcement logic to the free rows at the east end of the
+row.
