@@ -204,12 +204,14 @@ HANDOFF_FILES :=
 
 # $(call handoff,FILE,SOURCE,LEVEL,KIND[,CORNER]); $(call handoff_view,LEVEL,CORNER,EXTENSION,KIND) for a file of
 # the level's views folder. Each level's files come from its build folder, TILE or TOP.
+# A copy is compared with its source on every call, not by date: releases share these rules with other build
+# folders, and a restored build folder can hold a copy newer than a source that it no longer matches.
 define handoff
 HANDOFF_FILES += $(1):$(3):$(4):$(or $(5),-)
 
-$(HANDOFF)/$(1): $(2)
+$(HANDOFF)/$(1): $(2) FORCE
 	@mkdir -p $(HANDOFF)
-	cp $$< $$@
+	@cmp -s $(2) $$@ || { cp $(2) $$@ && echo "$(1): copied from $(2)"; }
 endef
 level_folder = $(if $(filter cpr_tile,$(1)),$(TILE),$(TOP))
 handoff_view = $(call handoff,$(1)_$(2).$(3),$(call level_folder,$(1))/views/$(1)_$(2).$(3),$(1),$(4),$(2))
