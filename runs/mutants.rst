@@ -50,3 +50,31 @@ The second and third are release 1.0 logic in a changed module. Two runs answer 
 so that every slot's increment sum passes 2^32 and checks ``INC`` with the model. Each was seen to fail with its
 mutant put in by hand. In the release run of release 1.1 (``runs/release_1_1_eco.rst``) only the first survivor
 above was left, and the mutants caught 29 of 30 over the modules drawn and 20 of 20 in control logic.
+
+Release 1.2
+-----------
+
+The mutants of release 1.2 are drawn in the modules that the power patch changes. In the release run
+(``runs/release_1_2.rst``) the tile's run caught 29 of 30 over the modules drawn and 19 of 20 in control logic, and
+the top's 29 of 30 and 17 of 20. Four survivors, of three kinds, change which registers are clocked but no output,
+and the sample sweep catches each kind (``runs/own_checks_bad_inputs.rst``): the middle-ring test of two samples
+stuck at 0, and the gates of steps 2 to 4 of the sample CORDIC. The tile reset in the active-row gate of
+``u_tile_14`` is release 1.0's survivor above. The last one is in release 1.0's unwrap code::
+
+    note: survivor 30 (all): rtl/cpr_unwrap.sv:81: u_tile_05.u_unwrap.accept_15 stuck at 1 as the condition of
+      'accept_15 ? local_sum[NB-1] : 2'd0', in the logic of u_tile_05.u_unwrap.own_increment
+
+It changes no output of the block either. ``u_tile_05`` holds logical tile 13, whose window reaches tiles 11 to 15
+of the same frame and never across the frame wrap. A frame that is not accepted has zero block sums in every tile,
+so each of its windows in tile 13 is zero, all of its raw estimates and its predecessor's last one are equal, and the
+local increment that the mutant launches is zero. The tiles next to the wrap are different: in logical tile 15
+(``u_tile_01``) a window of a frame that is not accepted also takes blocks of the next frame, which may be accepted.
+
+The locked bench cannot be changed, so ``make bench-seeds-mutant`` runs six of its tests (``reset_dsp``, ``reset_apb``,
+``gaps``, ``class_switch``, ``crossings`` and ``hyst_reset_dsp``) at seeds 1 to 100 on release 1.2 and on the mutant, and
+compares a digest of each run's lines. The mutant in ``u_tile_05`` (``tests/cases/unwrap_accept_slot5.patch``)
+gave the same lines as release 1.2 in all 600 runs. The same mutant in ``u_tile_01``
+(``tests/cases/unwrap_accept_slot1.patch``) changed 92 of them, all of the gaps test. 84 of those fail where release
+1.2 passes, the sign-off's seed of the gaps run among them, and the other 8 fail at another point than release 1.2
+does. The first error of each is a phase off by a quarter turn from the carrier (89 runs) or a mismatch with the
+model (3 runs).

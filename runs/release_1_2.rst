@@ -1,46 +1,49 @@
 Release 1.2: release run
 ========================
 
-We ran ``make signoff`` from a clean clone of commit 4d40418, with ``build/`` empty, 8 threads for the flow and 12 for
-the sign-off runs. It built release 1.2, the tile from its patched RTL inside release 1.0's outline and the top anew
-from release 1.1's RTL, ran the sign-off command on ``cpr_tile_lp`` and ``isabela_cpr_lp`` under the release bars,
-one after the other, and the project's own checks on the same layouts (``make lp-checks``). It took 69 minutes:
-11 to build both levels and their views, 6 and 41 for the two sign-off runs and 11 for the own checks, with DRC
-draws of other seeds beside them on four threads each. The final DEFs of both levels were byte for byte those
-of the record runs of commit 5092d31, and their GDS files held the same geometry (KLayout's layout comparison).
+We ran ``make signoff`` from a clean clone of commit fe9d394, the release commit, with ``build/`` empty, 8 threads
+for the flow and 12 for the sign-off runs. It built release 1.2, the tile from its patched RTL inside release 1.0's
+outline and the top anew from release 1.1's RTL, ran the sign-off command on ``cpr_tile_lp`` and ``isabela_cpr_lp``
+under the release bars, one after the other, and the project's own checks on the same layouts (``make lp-checks``).
+It took 64 minutes, with DRC draws of other seeds beside it on four threads. Every figure below comes from this run.
+
+An earlier release run, of commit 4d40418, took 69 minutes and gave the same verdicts and figures. The only change between the
+two commits that a build reads is the rule that copies the hand-off views, which now compares each copy with its
+source instead of their dates. Both runs gave final DEFs byte for byte those of the record runs of commit 5092d31,
+and the GDS files of the first held the same geometry (KLayout's layout comparison).
 
 Tile::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
     N/A   macros       the layout holds no macro
-    PASS  placement    4 of 4 items passed, 18 s
-    PASS  size         2 of 2 items passed, 26 s
-    PASS  structure    7 of 7 items passed, 29 s
-    PASS  grid         7 of 7 items passed, 35 s
-    PASS  design       14 of 14 items passed, 53 s
-    PASS  equiv        5 of 5 items passed, 72 s
-    PASS  parasitics   3 of 3 items passed, 76 s
-    PASS  electrical   13 of 13 items passed, 76 s
-    PASS  slack        30 of 30 items passed, 78 s
-    PASS  corners      11 of 11 items passed, 78 s
-    PASS  crossings    2 of 2 items passed, 96 s
-    PASS  coverage     23 of 23 items passed, 100 s
-    PASS  routing      6 of 6 items passed, 111 s
-    PASS  lvs          7 of 7 items passed, 114 s
-    PASS  bench        15 of 15 items passed, 258 s
-    PASS  power        3 of 3 items passed, 308 s
-    PASS  gatesim      24 of 24 items passed, 314 s
-    PASS  exceptions   3 of 3 items passed, 339 s
-    PASS  constrained  19 of 19 items passed, 339 s
-    PASS  clocks       10 of 10 items passed, 340 s
-    PASS  mutants      10 of 10 items passed, 340 s
-    PASS  sdc          20 of 20 items passed, 341 s
-    PASS  drc          3 of 3 items passed, 357 s
-    PASS  ir           2 of 2 items passed, 358 s
-    PASS  rtl          6 of 6 items passed, 374 s
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  grid         7 of 7 items passed, 36 s
+    PASS  crossings    2 of 2 items passed, 72 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  parasitics   3 of 3 items passed, 85 s
+    PASS  electrical   13 of 13 items passed, 86 s
+    PASS  slack        30 of 30 items passed, 86 s
+    PASS  corners      11 of 11 items passed, 88 s
+    PASS  equiv        5 of 5 items passed, 91 s
+    PASS  bench        15 of 15 items passed, 108 s
+    PASS  coverage     23 of 23 items passed, 118 s
+    PASS  routing      6 of 6 items passed, 135 s
+    PASS  lvs          7 of 7 items passed, 140 s
+    PASS  power        3 of 3 items passed, 255 s
+    PASS  gatesim      24 of 24 items passed, 342 s
+    PASS  ir           2 of 2 items passed, 361 s
+    PASS  mutants      10 of 10 items passed, 366 s
+    PASS  clocks       10 of 10 items passed, 369 s
+    PASS  constrained  19 of 19 items passed, 371 s
+    PASS  exceptions   3 of 3 items passed, 371 s
+    PASS  sdc          20 of 20 items passed, 373 s
+    PASS  rtl          6 of 6 items passed, 376 s
+    PASS  drc          3 of 3 items passed, 388 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -53,33 +56,33 @@ Top::
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  size         2 of 2 items passed, 37 s
-    PASS  structure    7 of 7 items passed, 39 s
-    PASS  design       14 of 14 items passed, 54 s
-    PASS  equiv        6 of 6 items passed, 55 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 38 s
+    PASS  equiv        6 of 6 items passed, 49 s
+    PASS  design       14 of 14 items passed, 51 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 307 s
-    PASS  rtl          7 of 7 items passed, 324 s
-    PASS  crossings    6 of 6 items passed, 333 s
-    PASS  bench        16 of 16 items passed, 381 s
-    PASS  parasitics   3 of 3 items passed, 393 s
-    PASS  corners      11 of 11 items passed, 395 s
-    PASS  electrical   13 of 13 items passed, 395 s
-    PASS  slack        42 of 42 items passed, 396 s
-    PASS  coverage     3 of 3 items passed, 459 s
-    PASS  gatesim      24 of 24 items passed, 558 s
-    PASS  power        4 of 4 items passed, 562 s
-    PASS  grid         7 of 7 items passed, 570 s
-    PASS  macros       7 of 7 items passed, 612 s
-    PASS  lvs          7 of 7 items passed, 648 s
-    PASS  ir           2 of 2 items passed, 944 s
-    PASS  routing      6 of 6 items passed, 954 s
-    PASS  clocks       16 of 16 items passed, 1622 s
-    PASS  exceptions   3 of 3 items passed, 1623 s
-    PASS  constrained  19 of 19 items passed, 1623 s
-    PASS  sdc          21 of 21 items passed, 1634 s
-    PASS  drc          3 of 3 items passed, 2255 s
-    PASS  mutants      2 of 2 items passed, 2437 s
+    PASS  rtl          7 of 7 items passed, 191 s
+    PASS  placement    4 of 4 items passed, 281 s
+    PASS  crossings    6 of 6 items passed, 296 s
+    PASS  coverage     3 of 3 items passed, 359 s
+    PASS  grid         7 of 7 items passed, 371 s
+    PASS  bench        16 of 16 items passed, 405 s
+    PASS  macros       7 of 7 items passed, 434 s
+    PASS  parasitics   3 of 3 items passed, 437 s
+    PASS  corners      11 of 11 items passed, 438 s
+    PASS  electrical   13 of 13 items passed, 439 s
+    PASS  slack        42 of 42 items passed, 440 s
+    PASS  gatesim      24 of 24 items passed, 503 s
+    PASS  power        4 of 4 items passed, 542 s
+    PASS  lvs          7 of 7 items passed, 626 s
+    PASS  routing      6 of 6 items passed, 726 s
+    PASS  ir           2 of 2 items passed, 934 s
+    PASS  exceptions   3 of 3 items passed, 1540 s
+    PASS  clocks       16 of 16 items passed, 1541 s
+    PASS  constrained  19 of 19 items passed, 1542 s
+    PASS  sdc          21 of 21 items passed, 1546 s
+    PASS  drc          3 of 3 items passed, 2071 s
+    PASS  mutants      2 of 2 items passed, 2222 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        5 of 5 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -123,7 +126,7 @@ patched RTL with the tiles as boxes, each ended equivalent with exit code 0. The
     flat_timing: shift hold   FF  worst slack      9.01 ps  TNS        0.00 ps
     flat_timing: PASS: func at SS (and func at FF, shift at SS, shift at FF)
     check-views: passed
-    block_power: PASS: block 298.333 mW at TT, 227 s
+    block_power: PASS: block 298.333 mW at TT, 212 s
 
 The channel cell count's last row gives the cells other than clock buffers, the clock buffers and the channels'
 area in um2; the Vt mix rows give cells, RVT, LVT and SLVT. The block takes 298.3 mW at TT at the
@@ -169,8 +172,9 @@ DRC windows
 
 The ASAP7 deck is run on a sample of 10 um windows, 36 of the tile's 70 and 291 of the top's 1,455 in a run, and
 ``--seed`` draws others. The release draws are those of the release run. The seeded draws ran on the GDS files of the
-record layouts, which hold the same geometry as the release run's, each with ``--only drc`` and its own ``--out``. Windows were told apart by
-the centre of each window's clip (``flow/common/drc_windows.py``).
+record layouts, which hold the same geometry as the release run's (KLayout's layout comparison), each with ``--only
+drc`` and its own ``--out``. Windows were told apart by the centre of each window's clip
+(``flow/common/drc_windows.py``).
 
 =================== ======== ============ ========== ============= ====================
 layout              draw     windows      new        markers       stock markers
@@ -179,15 +183,19 @@ layout              draw     windows      new        markers       stock markers
 ``cpr_tile_lp``     seed 1   36 of 70     19         0             16,773
 ``cpr_tile_lp``     seed 2   36 of 70     10         0             15,838
 ``cpr_tile_lp``     seed 3   36 of 70     4          0             16,255
+``cpr_tile_lp``     seed 4   36 of 70     1          0             16,396
 ``isabela_cpr_lp``  release  291 of 1,455 291        0             590,724
 ``isabela_cpr_lp``  seed 1   291 of 1,455 182        0             587,183
 ``isabela_cpr_lp``  seed 2   291 of 1,455 129        0             594,730
 ``isabela_cpr_lp``  seed 3   291 of 1,455 114        0             601,029
 ``isabela_cpr_lp``  seed 4   291 of 1,455 92         0             588,231
+``isabela_cpr_lp``  seed 5   291 of 1,455 88         0             591,069
+``isabela_cpr_lp``  seed 6   291 of 1,455 76         0             580,809
+``isabela_cpr_lp``  seed 7   291 of 1,455 63         0             590,969
 =================== ======== ============ ========== ============= ====================
 
-The column new counts the windows that no draw above it in the table had judged. The four draws of the tile judged 69
-of its 70 windows, and the five of the top 808 of its 1,455 (55.5%), all without a marker in a rule that stock
+The column new counts the windows that no draw above it in the table had judged. The five draws of the tile judged
+all of its 70 windows, and the eight of the top 1,035 of its 1,455 (71.1%), all without a marker in a rule that stock
 blocks keep; the stock markers are the count in the rules that stock blocks break too. Draws overlap more than
 independent samples would: the second seed of the top added 129 windows where about 196 would be expected. A top draw
 took about an hour on four threads beside the other runs.

@@ -33,6 +33,8 @@ tile  5092d31   1.2 record, PASS     +2.6         0          +6.5         0     
 top   5092d31   1.2 record, PASS     +46.5        0          +8.3         0          not run  18,102    2,305
 tile  4d40418   1.2 release, PASS    +2.6         0          +6.5         0          0        31,930    4,181
 top   4d40418   1.2 release, PASS    +46.5        0          +8.3         0          0        18,102    2,305
+tile  fe9d394   1.2 release, PASS    +2.6         0          +6.5         0          0        31,930    4,181
+top   fe9d394   1.2 release, PASS    +46.5        0          +8.3         0          0        18,102    2,305
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
@@ -43,7 +45,7 @@ Records
 - ``tile_signoff_input_budget.rst``: input hold at FF against input setup at SS; inputs get 260 ps.
 - ``top_signoff.rst``: the first whole sign-off of the top level and what it left open.
 - ``tile_signoff_pass.rst``: the tile's whole sign-off with SIGNOFF PASS.
-- ``mutants.rst``: survivors of the first mutant runs and the tests that answer them.
+- ``mutants.rst``: survivors of the mutant runs of each release and the tests that answer them.
 - ``clean_signoff_1.rst``: the first clean ``make signoff``; the top's static drop with the tiles' current, and the
   wider mesh.
 - ``clean_signoff_2.rst``: the second clean run; the wider straps break two width rules of the deck, and the mesh
@@ -57,7 +59,8 @@ Records
   windows judged over several draws.
 - ``power_1_2.rst``: the power breakdown of release 1.1, each step of release 1.2 with what it gave, the breakdown of
   release 1.2, and the common delay at the clock entry that was tried and not kept.
-- ``release_1_2.rst``: the release run of release 1.2 with SIGNOFF PASS at both levels, the own checks on its
+- ``bench_seeds.rst``: the top bench of release 1.2 at seeds 1 to 100, with the runs that fail the bench's statistics.
+- ``release_1_2.rst``: the release runs of release 1.2 with SIGNOFF PASS at both levels, the own checks on their
   layouts, the rebuild of releases 1.0 and 1.1, and the DRC windows judged over several draws.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
