@@ -35,6 +35,8 @@ tile  4d40418   1.2 release, PASS    +2.6         0          +6.5         0     
 top   4d40418   1.2 release, PASS    +46.5        0          +8.3         0          0        18,102    2,305
 tile  fe9d394   1.2 release, PASS    +2.6         0          +6.5         0          0        31,930    4,181
 top   fe9d394   1.2 release, PASS    +46.5        0          +8.3         0          0        18,102    2,305
+tile  71f5e11   1.2 at 888 ps        -43.4        -7,832     +6.5         0          not run  31,930    4,181
+top   71f5e11   1.2 at 888 ps        -6.5         -179       +8.3         0          not run  18,102    2,305
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
@@ -62,6 +64,8 @@ Records
 - ``bench_seeds.rst``: the top bench of release 1.2 at seeds 1 to 100, with the runs that fail the bench's statistics.
 - ``release_1_2.rst``: the release runs of release 1.2 with SIGNOFF PASS at both levels, the own checks on their
   layouts, the rebuild of releases 1.0 and 1.1, and the DRC windows judged over several draws.
+- ``speed_1_3.rst``: release 1.2's layouts timed at 888 ps, the failing endpoints by class, and the work of release
+  1.3 on them.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
 in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for both levels of release 1.0 in the third

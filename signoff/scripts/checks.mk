@@ -18,6 +18,7 @@ CHECK_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 CHECK_TILE_VIEWS ?= build/cpr_tile/views
 check_tile_spef = $(CHECK_TILE_VIEWS)/cpr_tile_$(1).spef
 CHECK_TOP_SPEF ?= build/isabela_cpr/final.spef
+CHECK_FUNC_SDC ?= constraints/isabela_cpr.func.sdc
 check_top_spef = $(CHECK_TOP_SPEF)
 
 # $(call check,NAME,COMMAND) runs a check with its output in build/checks/NAME.log, shows that output and keeps the
@@ -72,7 +73,8 @@ check-flat-timing:
 	  for corner in SS FF; do \
 	    log=$(CHECKS)/flat_timing/$${mode}_$${corner}.log; \
 	    ( TIMING_TOP=isabela_cpr TIMING_MODE=$$mode TIMING_CORNER=$$corner FLOW_CORNERS=$$corner \
-	      TIMING_SDC=constraints/isabela_cpr.$$mode.sdc TIMING_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)' \
+	      TIMING_SDC=$$(test $$mode = func && echo $(CHECK_FUNC_SDC) || echo constraints/isabela_cpr.$$mode.sdc) \
+	      TIMING_ENDPOINTS=$(CHECKS)/flat_timing/$${mode}_$${corner}_ends.tsv TIMING_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)' \
 	      TIMING_SPEF=$(call check_top_spef,$$corner) TIMING_BLOCK=cpr_tile \
 	      TIMING_PATHS=$(CHECKS)/flat_timing/$${mode}_$${corner}_paths.rpt \
 	      TIMING_BLOCK_SPEF=$(call check_tile_spef,$$corner) \

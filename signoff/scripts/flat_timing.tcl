@@ -190,6 +190,22 @@ if {[info exists ::env(TIMING_PATHS)]} {
   close $report
 }
 
+# ENDPOINTS
+# Every endpoint under zero slack, or under TIMING_ENDPOINTS_SLACK ps, on the checked sides, with the start of its
+# worst path, for the run records.
+if {[info exists ::env(TIMING_ENDPOINTS)]} {
+  set under [expr {[info exists ::env(TIMING_ENDPOINTS_SLACK)] ? $::env(TIMING_ENDPOINTS_SLACK) : 0}]
+  set report [open $::env(TIMING_ENDPOINTS) w]
+  foreach side $flat(checked) {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $under -sort_by_slack] {
+      puts $report [format "%.2f\t%s\t%s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $report
+}
+
 # CLOCK
 # Insertion delay and skew of clk_dsp at SS, from the clock pin to the clock pin of every rising-edge flop, by the
 # late arrivals, so that the derate is in the insertion and scales the whole spread alike.

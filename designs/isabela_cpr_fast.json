@@ -1,0 +1,107 @@
+{
+  "top": "isabela_cpr",
+  "files": [
+    "build/isabela_cpr_lp/src/rtl/cpr_clock_gate.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_sample_cordic.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_sample_power.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_unit_vector.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_block_sum.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_window.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_block_cordic.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_slot_bus.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_tile_timebase.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_accept_pipe.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_announce_rx.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_exchange.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_unwrap.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_tile_stats.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_tile.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_sync.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_reset_sync.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_apb_regs.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_config_cdc.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_status_cdc.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_reset_sequencer.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_acceptance.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_announce.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_statistics.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_snr.sv",
+    "build/isabela_cpr_lp/src/rtl/cpr_control.sv",
+    "build/isabela_cpr_lp/src/rtl/isabela_cpr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "isabela_cpr_tb",
+    "files": [
+      "build/isabela_cpr_lp/src/model/cpr_model_pkg.sv",
+      "build/isabela_cpr_lp/src/model/cpr_tile_model.sv",
+      "build/isabela_cpr_lp/src/model/cpr_control_model.sv",
+      "build/isabela_cpr_lp/src/model/isabela_cpr_model.sv",
+      "build/isabela_cpr_lp/src/tb/isabela_cpr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=reset_dsp +seed=2",
+      "+test=reset_apb +seed=3",
+      "+test=gaps +seed=4",
+      "+test=class_switch +seed=5",
+      "+test=crossings +seed=6",
+      "+test=apb_map +seed=7",
+      "+test=snr_edges +seed=8",
+      "+test=hyst_dither,hyst_order,hyst_limits +seed=9",
+      "+test=hyst_change,hyst_manual,hyst_sparse +seed=13",
+      "+test=hyst_reset_dsp,hyst_reset_apb +seed=15",
+      "+test=engine_start,increment_sum +seed=17"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/isabela_cpr_lp/src/model/isabela_cpr_model.sv",
+  "macros": [
+    "cpr_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/isabela_cpr/settings.tcl",
+    "sdc": [
+      "constraints/isabela_cpr_fast.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Analysis of Phase Recovery Algorithms for DP-QPSK Optical Receivers"
+    ]
+  }
+}
