@@ -207,29 +207,119 @@ if {[info exists ::env(TIMING_ENDPOINTS)]} {
 }
 
 # CLOCK
-# Insertion delay and skew of clk_dsp at SS, from the clock pin to the clock pin of every rising-edge flop, by the
-# late arrivals, so that the derate is in the insertion and scales the whole spread alike.
-proc late_rise {pin} {
+# Insertion delay of clk_dsp at SS runs from the clock pin to the clock pin of every rising-edge flop, by the late
+# arrivals. The skew of two flops is the late arrival at one less the early arrival at the other, less the late less
+# early arrival at the last pin that their clock paths share, as timing with the pessimism removed sees it. One walk
+# of the tree from the clock pin finds the worst pair. The whole-path skew, without that credit, is only shown.
+
+# Early and late arrival of the rising clk_dsp edge, where it rises (r) or, past an inverter, falls (f).
+proc clock_arrival {pin transition} {
   with_output_to_variable text [list report_arrival -digits 2 $pin]
-  if {[regexp {\(clk_dsp \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    return $late
+  if {![regexp {\(clk_dsp \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+    return ""
   }
-  return ""
+  set edge [expr {$transition eq "r" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}]
+  expr {[string is double -strict [lindex $edge 1]] ? $edge : ""}
+}
+
+# The net of a port is reached through its terminal, since the port's own pin may have no net.
+proc clock_loads {driver} {
+  set net [expr {[$driver is_top_level_port] ? [[$driver term] net] : [$driver net]}]
+  set loads {}
+  set connected [$net connected_pin_iterator]
+  while {[$connected has_next]} {
+    set pin [$connected next]
+    if {[$pin is_load]} {
+      lappend loads $pin
+    }
+  }
+  $connected finish
+  return $loads
+}
+
+# The walk goes through buffers and clock gates and sums a subtree up as {late late_pin early early_pin worst}, with
+# its worst pair as {skew late_pin early_pin divergence} or empty. Two latest and two earliest leaves of the branches
+# give the worst pair that diverges at the driver.
+proc clock_subtree {driver} {
+  global flat
+  set name [get_full_name $driver]
+  if {[dict exists $flat(reached) $name]} {
+    fail "the clock paths of clk_dsp meet again at $name"
+  }
+  dict set flat(reached) $name 1
+  set children {}
+  foreach load [clock_loads $driver] {
+    set load_name [get_full_name $load]
+    dict set flat(reached) $load_name 1
+    if {[dict exists $flat(flops) $load_name]} {
+      lassign [dict get $flat(flops) $load_name] early late
+      lappend children [list $late $load_name $early $load_name {}]
+      continue
+    }
+    foreach out [get_pins -of_objects [$load instance] -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        lappend children {*}[clock_subtree $out]
+      }
+    }
+  }
+  if {![llength $children]} {
+    return {}
+  }
+
+  set best {}
+  set lates {}
+  set earlies {}
+  set branch 0
+  foreach child $children {
+    lassign $child late late_pin early early_pin worst
+    if {[llength $worst] && ($best eq "" || [lindex $worst 0] > [lindex $best 0])} {
+      set best $worst
+    }
+    lappend lates [list $late $late_pin $branch]
+    lappend earlies [list $early $early_pin $branch]
+    incr branch
+  }
+  set lates [lrange [lsort -real -decreasing -index 0 $lates] 0 1]
+  set earlies [lrange [lsort -real -index 0 $earlies] 0 1]
+  if {[llength $children] > 1} {
+    set edge [clock_arrival $driver r]
+    if {$edge eq ""} {
+      set edge [clock_arrival $driver f]
+    }
+    if {$edge eq ""} {
+      fail "no clk_dsp arrival at $name"
+    }
+    lassign $edge early late
+    foreach last $lates {
+      foreach first $earlies {
+        if {[lindex $last 2] == [lindex $first 2]} continue
+        set skew [expr {[lindex $last 0] - [lindex $first 0] - ($late - $early)}]
+        if {$best eq "" || $skew > [lindex $best 0]} {
+          set best [list $skew [lindex $last 1] [lindex $first 1] $name]
+        }
+      }
+    }
+  }
+  list [list {*}[lrange [lindex $lates 0] 0 1] {*}[lrange [lindex $earlies 0] 0 1] $best]
 }
 
 if {$flat(corner) eq "SS"} {
-  set start [late_rise [get_ports clk_dsp]]
+  set root [sta::get_port_pin [get_ports clk_dsp]]
+  set start [clock_arrival $root r]
   if {$start eq ""} {
     fail "no arrival of clk_dsp at its pin"
   }
+  set start [lindex $start 1]
+  set flat(flops) {}
   set arrivals {}
   foreach pin [all_registers -rise_clock clk_dsp -edge_triggered -clock_pins] {
-    set late [late_rise $pin]
-    if {$late eq ""} {
+    set edge [clock_arrival $pin r]
+    if {$edge eq ""} {
       lappend flat(faults) "no clk_dsp arrival at [get_full_name $pin]"
       continue
     }
-    lappend arrivals [list [expr {$late - $start}] [get_full_name $pin]]
+    dict set flat(flops) [get_full_name $pin] $edge
+    lappend arrivals [list [expr {[lindex $edge 1] - $start}] [get_full_name $pin]]
   }
   if {![llength $arrivals]} {
     fail "no flop on clk_dsp"
@@ -237,11 +327,27 @@ if {$flat(corner) eq "SS"} {
   set arrivals [lsort -real -index 0 $arrivals]
   lassign [lindex $arrivals 0] earliest first
   lassign [lindex $arrivals end] latest last
-  set skew [expr {$latest - $earliest}]
-  puts [format "flat_timing: clk_dsp to %d flops: insertion %.2f to %.2f ps (limit %s), skew %.2f ps (limit %s)" \
-    [llength $arrivals] $earliest $latest $flat(insertion_limit) $skew $flat(skew_limit)]
+  set first_early [tcl::mathfunc::min {*}[lmap edge [dict values $flat(flops)] { lindex $edge 0 }]]
+  set spread [expr {$latest - $earliest}]
+  set spread_early [expr {$latest + $start - $first_early}]
+
+  # Pair skew
+  set flat(reached) {}
+  lassign [lindex [clock_subtree $root] 0 4] skew late_pin early_pin divergence
+  set missed [lmap pin [dict keys $flat(flops)] { expr {[dict exists $flat(reached) $pin] ? [continue] : $pin} }]
+  if {[llength $missed]} {
+    fail "[llength $missed] flops are off the clock tree of clk_dsp ([lindex $missed 0], ...)"
+  }
+  if {$skew eq ""} {
+    fail "no pair of flops on clk_dsp"
+  }
+
+  puts [format "flat_timing: clk_dsp to %d flops: insertion %.2f to %.2f ps (limit %s), skew %.2f ps (limit %s);\
+    whole-path skew %.2f ps late to late, %.2f ps late to early (no limit)" [llength $arrivals] $earliest $latest \
+    $flat(insertion_limit) $skew $flat(skew_limit) $spread $spread_early]
   puts "  earliest $first"
   puts "  latest $last"
+  puts "  worst pair late $late_pin, early $early_pin, divergence $divergence"
   if {$latest > $flat(insertion_limit)} {
     lappend flat(faults) [format "insertion delay %.2f ps over %s ps" $latest $flat(insertion_limit)]
   }

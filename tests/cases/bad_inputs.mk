@@ -16,7 +16,7 @@ BAD_NETLIST := bad-vt-mix-tile bad-vt-mix-top
 BAD_TIMING := bad-flat-timing-setup bad-flat-timing-hold bad-flat-timing-insertion bad-flat-timing-skew \
   bad-flat-timing-spef-cut bad-flat-timing-clock-spef
 BAD_LAYOUT := bad-pin-alignment-pin bad-pin-alignment-route bad-channel-cells-logic bad-channel-cells-buffer \
-  bad-clock-tree-pin bad-clock-tree-spread bad-clock-tree-insertion bad-clock-tree-skew
+  bad-clock-tree-pin bad-clock-tree-spread bad-clock-tree-insertion bad-clock-tree-skew bad-clock-tree-tile-skew
 BAD_EQUIVALENCE := bad-equivalence-eco
 BAD_CASES := $(BAD_OUTLINE) $(BAD_SIMULATION) $(BAD_NETLIST) $(BAD_TIMING) $(BAD_LAYOUT) $(BAD_EQUIVALENCE)
 
@@ -176,10 +176,10 @@ bad-vt-mix-top:
 	  check-vt-mix CHECKS=$(BAD)/$@ CHECK_TOP_NETLIST=$(BAD)/$@/isabela_cpr.v)
 
 # FLAT TIMING
-# $(call bad_flat_timing,MODE,CORNER,SDC) runs the one session of check-flat-timing that the case needs, with the
-# case's constraints.
+# $(call bad_flat_timing,MODE,CORNER,SDC[,TOP_NETLIST]) runs the one session of check-flat-timing that the case
+# needs, with the case's constraints and top netlist.
 bad_flat_timing = TIMING_TOP=isabela_cpr TIMING_MODE=$(1) TIMING_CORNER=$(2) FLOW_CORNERS=$(2) TIMING_SDC=$(3) \
-  TIMING_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)' TIMING_SPEF=$(call check_top_spef,$(2)) \
+  TIMING_NETLISTS='$(or $(4),$(CHECK_TOP_NETLIST)) $(CHECK_TILE_NETLIST)' TIMING_SPEF=$(call check_top_spef,$(2)) \
   TIMING_BLOCK=cpr_tile TIMING_BLOCK_SPEF=$(call check_tile_spef,$(2)) \
   $(call place_and_route,signoff/scripts/flat_timing.tcl,$(BAD)/$@/flat_timing.log)
 
@@ -204,12 +204,16 @@ bad-flat-timing-insertion:
 	@$(call expect_failure,insertion delay [0-9.]+ ps over 595 ps,\
 	  $(call bad_flat_timing,func,SS,$(BAD)/$@/isabela_cpr.func.sdc))
 
-# The leaf buffer of one tile five times slower at the late edge, which delays that tile alone.
+# A slow hold buffer for a leaf buffer of the control (a BUFx4), which delays its flops and leaves the tiles as they
+# were. The parasitics still fit, since the two cells have the same pins.
+BAD_CONTROL_LEAF := clkbuf_leaf_16_clock_control_out
+
 bad-flat-timing-skew:
-	mkdir -p $(BAD)/$@ && { cat constraints/isabela_cpr.func.sdc; \
-	  echo 'set_timing_derate -late -cell_delay 5.0 [get_cells clock_leaf_05]'; } > $(BAD)/$@/isabela_cpr.func.sdc
+	mkdir -p $(BAD)/$@ && sed 's/^ *BUFx4_ASAP7_75t_L $(BAD_CONTROL_LEAF) / HB4xp67_ASAP7_75t_L $(BAD_CONTROL_LEAF) /' \
+	  $(CHECK_TOP_NETLIST) > $(BAD)/$@/isabela_cpr.v
+	grep -q '^ HB4xp67_ASAP7_75t_L $(BAD_CONTROL_LEAF) ' $(BAD)/$@/isabela_cpr.v
 	@$(call expect_failure,skew [0-9.]+ ps over 100 ps,\
-	  $(call bad_flat_timing,func,SS,$(BAD)/$@/isabela_cpr.func.sdc))
+	  $(call bad_flat_timing,func,SS,constraints/isabela_cpr.func.sdc,$(BAD)/$@/isabela_cpr.v))
 
 # The top's parasitics cut after their first net, read in place of the whole file.
 bad-flat-timing-spef-cut: check_top_spef = $(BAD)/$@/final.spef
@@ -274,8 +278,13 @@ bad-clock-tree-insertion:
 	@$(call expect_failure,insertion [0-9.]+ ps over 595 ps,\
 	  $(call bad_layout_check,clock_tree,$(TOP_CHECKED),,$(BAD)/$@/cpr_tile_SS.lib))
 
-# The tile's view with its shortest clock tree path 60 ps shorter.
+# The same slow leaf buffer of the control as in bad-flat-timing-skew, which moves no tile pin.
 bad-clock-tree-skew:
+	$(BAD_EDIT_DEF) $(TOP_CHECKED) $(BAD)/$@/final.def master HB4xp67_ASAP7_75t_L $(BAD_CONTROL_LEAF)
+	@$(call expect_failure,skew [0-9.]+ ps over 100 ps,$(call bad_layout_check,clock_tree,$(BAD)/$@/final.def))
+
+# The tile's view with its shortest clock tree path 60 ps shorter, which skews pairs across tiles.
+bad-clock-tree-tile-skew:
 	$(BAD_EDIT_VIEW) $(TOP_TILE_VIEWS)/cpr_tile_SS.lib $(BAD)/$@/cpr_tile_SS.lib tree-path --kind min --add -60
 	@$(call expect_failure,skew [0-9.]+ ps over 100 ps,\
 	  $(call bad_layout_check,clock_tree,$(TOP_CHECKED),,$(BAD)/$@/cpr_tile_SS.lib))
