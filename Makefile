@@ -35,7 +35,7 @@ $(TILE)/synth/cpr_tile.v: $(STAMPS)/synth.sha1
 # LAYOUT
 FLOW_COMMON := flow/common/setup.tcl flow/common/save.tcl flow/cpr_tile/settings.tcl flow/cpr_tile/chains.tcl \
   flow/cpr_tile/scan_enable.tcl flow/cpr_tile/slvt.tcl flow/cpr_tile/feedthroughs.tcl flow/cpr_tile/internal_hold.tcl \
-  flow/cpr_tile/hold_trim.tcl flow/cpr_tile/vt_recovery.tcl tools/pnr_commands.tcl \
+  flow/cpr_tile/hold_trim.tcl flow/cpr_tile/vt_recovery.tcl flow/common/port_reference.tcl tools/pnr_commands.tcl \
   tools/pnr_settings.tcl $(TILE_SDC)
 FLOW_ENV = FLOW_DESIGN=cpr_tile FLOW_VT='$(LAYOUT_VT)' FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE)/reports
 

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 source flow/cpr_tile/scan_enable.tcl
+source flow/common/port_reference.tcl
 
 # REPAIR
 repair_design
@@ -33,6 +34,7 @@ source flow/cpr_tile/slvt.tcl
 
 # REPORTS
 estimate_parasitics -placement
+source flow/common/port_reference.tcl
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
 report_clock_skew -digits 1 >> $reports/cts_latency.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_ends.rpt

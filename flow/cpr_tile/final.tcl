@@ -21,6 +21,7 @@ write_spef $reports/final.spef
 read_spef $reports/final.spef
 read_sdc $::env(FLOW_SDC)
 source flow/cpr_tile/scan_enable.tcl
+source flow/common/port_reference.tcl
 report_clock_latency -digits 1 > $reports/final_latency.rpt
 report_clock_skew -digits 1 >> $reports/final_latency.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/final_ends.rpt

@@ -5,6 +5,7 @@ set reports $::env(FLOW_REPORTS)
 estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 source flow/cpr_tile/scan_enable.tcl
+source flow/common/port_reference.tcl
 
 # GLOBAL ROUTE
 # M1 holds the cells' pins and the rails; signals and the clock run on M2 to M5. An overflow stops the stage.
@@ -13,6 +14,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 
 # REPAIR
 estimate_parasitics -global_routing
+source flow/common/port_reference.tcl
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set slow_buffers [get_lib_cells {*/BUF*_L */HB*_L}]
@@ -27,6 +29,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 source flow/cpr_tile/slvt.tcl
 
 estimate_parasitics -global_routing
+source flow/common/port_reference.tcl
 report_checks -path_delay max -group_path_count 20 -format end > $reports/groute_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/groute_ends.rpt
 foreach corner $corners {
@@ -47,6 +50,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/route.spef
 read_spef $reports/route.spef
+source flow/common/port_reference.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 set_dont_use $slow_buffers
