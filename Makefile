@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all views ci ci-top-function ci-tile signoff record signoff-1.1 record-1.1 pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
+.PHONY: all views ci ci-top-function ci-tile signoff record signoff-1.2 record-1.2 signoff-1.1 record-1.1 pictures pin-order tile-equivalence-placed tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views \
   tile-abstract tile-equivalence tile-early tile-clean FORCE
 
 all: tile-final tile-views tile-equivalence tile-early top-final views
@@ -180,6 +180,7 @@ FORCE:
 include flow/isabela_cpr/bumps.mk
 include flow/isabela_cpr_eco/eco.mk
 include flow/isabela_cpr_lp/release.mk
+include flow/isabela_cpr_fast/release.mk
 include tb/bench.mk
 
 # PROJECT CHECKS
@@ -232,10 +233,10 @@ $(TILE)/equivalence/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v 
 
 # CONTINUOUS INTEGRATION
 # The test command. Two chains run side by side with their threads pinned. One runs the lock, design, bench,
-# coverage and mutant checks of release 1.0's top and the lock, design and bench checks of the tops of releases 1.1
-# and 1.2. The other runs those of release 1.0's tile and of release 1.2's tile, which the newest release uses, with
+# coverage and mutant checks of release 1.0's top and the lock, design and bench checks of the tops of releases 1.1,
+# 1.2 and 1.3. The other runs those of the tiles of releases 1.0 and 1.2, and of release 1.3's tile, the newest, with
 # its coverage and mutants, then that tile's flow through placement with its floorplan and scan check, equivalence of
-# the placed tile with the RTL, and the early sign-off of release 1.2 at both levels (the tile on its placed layout,
+# the placed tile with the RTL, and the early sign-off of release 1.3 at both levels (the tile on its placed layout,
 # the top on its synthesized netlist, timed with the new tile's own views).
 SIGNOFF ?= signoff
 CI := build/ci
@@ -252,29 +253,47 @@ ci-top-function:
 	  --out $(CI)/top
 	$(SIGNOFF) run signoff/isabela_cpr_eco.toml --only lock,design,bench -j $(CI_TOP_THREADS) --out $(CI)/eco
 	$(SIGNOFF) run signoff/isabela_cpr_lp.toml --only lock,design,bench -j $(CI_TOP_THREADS) --out $(CI)/lp
+	$(SIGNOFF) run signoff/isabela_cpr_fast.toml --only lock,design,bench -j $(CI_TOP_THREADS) --out $(CI)/fast
 
 ci-tile:
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench -j $(CI_TILE_THREADS) --out $(CI)/tile
-	$(SIGNOFF) run signoff/cpr_tile_lp.toml --only lock,design,bench,coverage,mutants -j $(CI_TILE_THREADS) \
-	  --out $(CI)/tile_lp
-	$(LP_TILE_MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-place tile-equivalence-placed
-	$(MAKE) CHECK_TILE_DEF=$(LP_TILE)/5_place.def check-outline
-	$(SIGNOFF) run signoff/cpr_tile_lp.toml --early $(LP_TILE)/5_place.def -j $(CI_TILE_THREADS) \
-	  --out $(CI)/tile_lp_early
-	$(LP_TILE_MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-views
-	$(LP_TOP_MAKE) -j1 THREADS=$(CI_TILE_THREADS) top-synth
-	$(SIGNOFF) run signoff/isabela_cpr_lp.toml --early $(LP)/synth/isabela_cpr.v -j $(CI_TILE_THREADS) \
-	  --out $(CI)/top_lp_early
+	$(SIGNOFF) run signoff/cpr_tile_lp.toml --only lock,design,bench -j $(CI_TILE_THREADS) --out $(CI)/tile_lp
+	$(SIGNOFF) run signoff/cpr_tile_fast.toml --only lock,design,bench,coverage,mutants -j $(CI_TILE_THREADS) \
+	  --out $(CI)/tile_fast
+	$(FAST_TILE_MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-place tile-equivalence-placed
+	$(MAKE) CHECK_TILE_DEF=$(FAST_TILE)/5_place.def check-outline
+	$(SIGNOFF) run signoff/cpr_tile_fast.toml --early $(FAST_TILE)/5_place.def -j $(CI_TILE_THREADS) \
+	  --out $(CI)/tile_fast_early
+	$(FAST_TILE_MAKE) -j1 THREADS=$(CI_TILE_THREADS) tile-views
+	$(FAST_TOP_MAKE) -j1 THREADS=$(CI_TILE_THREADS) top-synth
+	$(SIGNOFF) run signoff/isabela_cpr_fast.toml --early $(FAST)/synth/isabela_cpr.v -j $(CI_TILE_THREADS) \
+	  --out $(CI)/top_fast_early
 
 # SIGN-OFF
-# Release 1.2 from a clean checkout: the tile and the top to GDS, then the sign-off command on each under the release
+# Release 1.3 from a clean checkout: the tile and the top to GDS, then the sign-off command on each under the release
 # bars, one run at a time, and the project's own checks on its layouts. The release bars compare the main figures
-# with runs/signoff.csv, which make record writes in runs of its own after a change that moves them. Releases 1.0
-# and 1.1 keep their own target, signoff-1.1.
+# with runs/signoff.csv, which make record writes in runs of its own after a change that moves them. Release 1.2
+# keeps its own target, signoff-1.2, and releases 1.0 and 1.1 theirs, signoff-1.1.
 SIGNOFF_THREADS ?= 14
-RECORDED ?= cpr_tile_lp isabela_cpr_lp
+RECORDED ?= cpr_tile_fast isabela_cpr_fast
 
-signoff: lp-top lp-views
+signoff: fast-top fast-views
+	status=0; \
+	for config in cpr_tile_fast isabela_cpr_fast; do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	$(MAKE) fast-checks || status=1; \
+	exit $$status
+
+record: fast-top
+	for config in $(RECORDED); do \
+	  $(SIGNOFF) run signoff/$$config.toml --record -j $(SIGNOFF_THREADS) || exit 1; \
+	done
+
+# Release 1.2: both levels to GDS, the sign-off command on each under the release bars and the own checks.
+RECORDED_1_2 ?= cpr_tile_lp isabela_cpr_lp
+
+signoff-1.2: lp-top lp-views
 	status=0; \
 	for config in cpr_tile_lp isabela_cpr_lp; do \
 	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_THREADS) || status=1; \
@@ -282,8 +301,8 @@ signoff: lp-top lp-views
 	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
-record: lp-top
-	for config in $(RECORDED); do \
+record-1.2: lp-top
+	for config in $(RECORDED_1_2); do \
 	  $(SIGNOFF) run signoff/$$config.toml --record -j $(SIGNOFF_THREADS) || exit 1; \
 	done
 

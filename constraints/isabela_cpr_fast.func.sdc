@@ -42,7 +42,6 @@ set_load 10 [all_outputs]
 # CLK_DSP: EQUALIZER AND DEROTATOR
 set dsp_outside [at_mean_arrival clk_dsp]
 set_input_delay {*}$dsp_outside -max 330 [get_ports {eq_valid eq_data*}]
-set_input_delay {*}$dsp_outside -min 0 [get_ports {eq_valid eq_data*}]
 set_output_delay {*}$dsp_outside -max 375 [get_ports {dr_valid dr_phase*}]
 
 # DR_*: HOLD AT THE DEROTATOR
@@ -54,17 +53,30 @@ set_output_delay {*}$dsp_outside -max 375 [get_ports {dr_valid dr_phase*}]
 # binds, and the slow corner is checked in a session of its own.
 set derotator_latency {slow 595 typical 462 fast 388}
 if {[info exists ::env(SIGNOFF_ROLE)]} {
-  set dr_hold [list [expr {[mean_clock_arrival clk_dsp] - [dict get $derotator_latency $::env(SIGNOFF_ROLE)]}]]
+  set dr_roles [list $::env(SIGNOFF_ROLE)]
+  set dr_arrivals [list [mean_clock_arrival clk_dsp]]
 } else {
   set dr_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
-  set dr_hold {}
+  set dr_roles {}
+  set dr_arrivals {}
   foreach corner $dr_corners {
-    set role [dict get {SS slow TT typical FF fast} $corner]
-    set arrival [expr {[llength $dr_corners] > 1 ? [mean_clock_arrival clk_dsp $corner] : [mean_clock_arrival clk_dsp]}]
-    lappend dr_hold [expr {$arrival - [dict get $derotator_latency $role]}]
+    lappend dr_roles [dict get {SS slow TT typical FF fast} $corner]
+    lappend dr_arrivals [expr {[llength $dr_corners] > 1 ? [mean_clock_arrival clk_dsp $corner] : [mean_clock_arrival clk_dsp]}]
   }
 }
+set dr_hold [lmap arrival $dr_arrivals role $dr_roles { expr {$arrival - [dict get $derotator_latency $role]} }]
 set_output_delay {*}$dsp_outside -min [tcl::mathfunc::max {*}$dr_hold] [get_ports {dr_valid dr_phase*}]
+
+# EQ_*: HOLD FROM THE EQUALIZER
+# The equalizer's registers are balanced to the same latencies, and new symbols leave them no earlier than their
+# clock edge. Counted from our mean register arrival, the minimum input delay is the equalizer's latency less that
+# arrival. The port limit caps it at 0, which is the stricter value while our registers are clocked before the
+# equalizer's, so the equalizer's clock binds only where ours is later.
+set eq_hold {}
+foreach arrival $dr_arrivals role $dr_roles {
+  lappend eq_hold [expr {min(0, [dict get $derotator_latency $role] - $arrival)}]
+}
+set_input_delay {*}$dsp_outside -min [tcl::mathfunc::max {*}$eq_hold] [get_ports {eq_valid eq_data*}]
 
 # CLK_DSP: SCAN CHAINS 0 TO 8
 # The scan ports carry nothing in this mode. They keep the budgets of the other ports of their clock, so that no path

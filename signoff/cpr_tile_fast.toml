@@ -2,9 +2,9 @@ include = "signoff/cpr_tile_fast.limits.toml"
 design = "designs/cpr_tile_fast.json"
 
 [files]
-synth = "build/cpr_tile_lp/synth/cpr_tile.v"
-def = "build/cpr_tile_lp/final.def"
-gds = "build/cpr_tile_lp/final.gds"
+synth = "build/cpr_tile_fast/synth/cpr_tile.v"
+def = "build/cpr_tile_fast/final.def"
+gds = "build/cpr_tile_fast/final.gds"
 
 [[mode]]
 name = "func"

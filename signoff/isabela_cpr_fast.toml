@@ -2,13 +2,13 @@ include = "signoff/isabela_cpr_fast.limits.toml"
 design = "designs/isabela_cpr_fast.json"
 
 [vars]
-tile_views = "build/cpr_tile_lp/views"
-tile_lef = "build/cpr_tile_lp/abstract/cpr_tile.lef"
+tile_views = "build/cpr_tile_fast/views"
+tile_lef = "build/cpr_tile_fast/abstract/cpr_tile.lef"
 
 [files]
-synth = "build/isabela_cpr_lp/synth/isabela_cpr.v"
-def = "build/isabela_cpr_lp/final.def"
-gds = "build/isabela_cpr_lp/final.gds"
+synth = "build/isabela_cpr_fast/synth/isabela_cpr.v"
+def = "build/isabela_cpr_fast/final.def"
+gds = "build/isabela_cpr_fast/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +21,7 @@ sdc = ["constraints/isabela_cpr.shift.sdc"]
 [[macro]]
 name = "cpr_tile"
 lef = "$tile_lef"
-gds = "build/cpr_tile_lp/final.gds"
+gds = "build/cpr_tile_fast/final.gds"
 report = "build/signoff/cpr_tile_fast/report.json"
 lib = { slow = "$tile_views/cpr_tile_SS.lib", typical = "$tile_views/cpr_tile_TT.lib", fast = "$tile_views/cpr_tile_FF.lib" }
 

@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/cpr_tile/settings.tcl
 set reports $::env(FLOW_REPORTS)
+set ::slvt_final 1
 
 # FILL
 filler_placement $fillers

@@ -52,7 +52,7 @@ write_spef $reports/route.spef
 read_spef $reports/route.spef
 source flow/common/port_reference.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $extracted_setup_margin
 set_dont_use $slow_buffers
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 source flow/cpr_tile/internal_hold.tcl

@@ -51,11 +51,25 @@ set internal_hold_margin $hold_margin
 set trim_setup_target 0
 set recovery_margin 0
 set slot_feedthrough_cells {}
-if {$release eq "1.2"} {
+if {$release in {1.2 1.3}} {
   set slot_feedthrough_cells {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
   set internal_hold_margin 15
   set trim_setup_target 10
   set recovery_margin 20
+}
+
+# RELEASE 1.3
+# Release 1.3 times its outputs as sign-off does (flow/common/port_reference.tcl), so the threshold recovery no
+# longer answers a misreading of the ports. It stays for power: it sets back the SLVT cells that repair swapped on
+# estimated wires and that keep 20 ps on the extracted ones, against a tile goal of 17.5 mW that leaves 4% for the
+# speed. Repair at 888 ps takes about a third of the cells to SLVT ahead of the recovery, so the stages before it may
+# reach 40%. On the extracted wires setup is repaired to 5 ps rather than 0, since flat timing reads paths inside the
+# tile a few ps worse than the tile's own sign-off.
+set extracted_setup_margin 0
+set slvt_interim_limit 0.32
+if {$release eq "1.3"} {
+  set extracted_setup_margin 5
+  set slvt_interim_limit 0.40
 }
 
 # ROUTING

@@ -40,3 +40,4 @@ if {$recovery_margin > 0} {
   }
   puts "Threshold recovery: $swapped cells back to LVT, $restored returned to SLVT"
 }
+set ::slvt_final 1

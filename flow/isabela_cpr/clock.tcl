@@ -131,9 +131,11 @@ foreach tile $tiles {
 # The control's own tree is about as deep as the tiles', so its branch leaves the trunk two levels above the
 # leaves, at channel 4, through a buffer of its own, so that the long way to channel 0 does not load that level.
 # Its last buffer stands in channel 0, beside the control, and buffers are added ahead of it below until the
-# control is balanced against the tiles.
+# control is balanced against the tiles. Where the release asks for it, the branch takes the net ahead of both roots
+# instead of level 1, because the control's own tree came out later than the tiles' there. Both roots then still see
+# the same load.
 set tap [place_in_channel clock_control_tap $tap_cell 4 west $clock_y]
-connect $tap A [dict get $levels 1 4]
+connect $tap A [expr {$control_from_entry ? $entry_net : [dict get $levels 1 4]}]
 set branch_net [odb::dbNet_create $block clock_control_tap_out]
 connect $tap Y $branch_net
 lappend trunk $tap
@@ -200,12 +202,45 @@ while {[mean_clock_arrival clk_dsp SS] < $target - $balance_step / 2} {
   }
 }
 
+puts [format "Balance: %d buffers, control %.1f ps against tiles %.1f ps at SS" $added \
+  [mean_clock_arrival clk_dsp SS] $target]
+
+# ENTRY DELAY
+# Each buffer goes in ahead of the entry buffer, or of the last one added, beside it in channel 8, so that the port's
+# wire ends at the first of them and the entry buffer still drives the roots and the control's branch.
+if {$entry_delay_cell ne ""} {
+  set delays 0
+  set latest [latest_register SS]
+  set step 0
+  set first $entry
+  while {$latest + $step < $entry_target} {
+    incr delays
+    set name clock_entry_delay_$delays
+    set inst [place_in_channel $name $entry_delay_cell 8 west $clock_y]
+    set input [$first findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    connect $inst A $net
+    set between [odb::dbNet_create $block ${name}_out]
+    connect $inst Y $between
+    $input connect $between
+    lappend trunk $inst
+    lappend trunk_nets $between
+    set first $inst
+    estimate_parasitics -placement
+    set step [expr {[latest_register SS] - $latest}]
+    set latest [expr {$latest + $step}]
+    if {$delays > 20} {
+      error "the entry delay needs over 20 buffers"
+    }
+  }
+  puts [format "Entry delay: %d buffers, latest register %.1f ps at SS against %s ps" $delays $latest $entry_target]
+}
+
 # Repair keeps the tree's cells and nets, down to the tiles' clock pins.
 foreach object [concat $trunk $trunk_nets [lmap tile $tiles { [$tile findITerm clk_dsp] getNet }]] {
   $object setDoNotTouch 1
 }
-puts [format "Balance: %d buffers, control %.1f ps against tiles %.1f ps at SS" $added \
-  [mean_clock_arrival clk_dsp SS] $target]
 
 # CHANNEL BLOCKAGES
 # The blockages over each channel are drawn anew around the tree's buffers, which would otherwise stand under them.

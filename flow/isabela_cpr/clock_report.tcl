@@ -31,6 +31,19 @@ proc tile_mean {corner} {
   expr {$sum / [llength $::tiles] + ([tile_tree_path $corner min] + [tile_tree_path $corner max]) / 2}
 }
 
+proc latest_register {corner} {
+  set latest [expr {[tcl::mathfunc::max {*}[lmap tile $::tiles {
+    lindex [clock_arrival [$tile getName]/clk_dsp $corner] 1
+  }]] + [tile_tree_path $corner max]}]
+  foreach pin [all_registers -rise_clock clk_dsp -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    set latest [expr {max($latest, [lindex [clock_arrival [get_full_name $pin] $corner] 1])}]
+  }
+  return $latest
+}
+
 proc report_top_tree {corner {label ""}} {
   set pins [lmap tile $::tiles { clock_arrival [$tile getName]/clk_dsp $corner }]
   set pin_early [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 0 }]]

@@ -72,10 +72,30 @@ set release [expr {[info exists ::env(FLOW_RELEASE)] ? $::env(FLOW_RELEASE) : "1
 set symbol_buffer $port_buffer
 set split_root 0
 set control_region 0
-if {$release eq "1.2"} {
+if {$release in {1.2 1.3}} {
   set symbol_buffer BUFx2_ASAP7_75t_L
   set split_root 1
   set control_region 1
+}
+
+# RELEASE 1.3
+# Release 1.3 delays the whole tree at its entry, so that the phases need fewer hold cells to the derotator's clock
+# at 595 ps. Buffers go in behind the entry buffer until the latest register of the block, the tiles' by their views'
+# longest way, would pass entry_target at SS, late arrival with its derate. The target leaves 20 ps of the 595 ps cap
+# for the routed wires. Its control's branch leaves the trunk ahead of the roots, so that the control's registers,
+# which came out about 33 ps later than the tiles' at level 1, can be balanced to the tiles from below. Hold is
+# repaired to 16 ps: flat timing takes the inputs' reference register among all the block's registers, whose mean at
+# FF lies about 7 ps before the control's, and read eq_valid's hold about 10 ps worse than the flow. For the same
+# reason, and the shorter clock path that dr_valid's register shares with that reference, flat timing read dr_valid's
+# hold 15 ps worse than the flow, so the outputs keep 25 ps of hold in the flow.
+set entry_delay_cell ""
+set entry_target 575
+set control_from_entry 0
+if {$release eq "1.3"} {
+  set entry_delay_cell BUFx4_ASAP7_75t_L
+  set control_from_entry 1
+  set hold_margin 16
+  set output_hold_margin 25
 }
 
 # ROUTING AND FILL

@@ -121,14 +121,15 @@ TOP_CHECK_LIBS = $(foreach kind,SEQ INVBUF SIMPLE AO OA,$(foreach vt,$(VT),\
 
 top-checks: $(TOP)/checks/passed
 
+# A release whose clock plan moves the top tree's budgets names them in TOP_CLOCK_LIMITS.
 $(TOP_STAMPS)/checks.sha1: $(TOP_CHECKED) signoff/scripts/pin_alignment.tcl signoff/scripts/channel_cells.tcl \
   signoff/scripts/clock_tree.tcl FORCE
-	$(call stamp,$(VT) $(TOP_TILE_HASH))
+	$(call stamp,$(VT) $(TOP_TILE_HASH) $(TOP_CLOCK_LIMITS))
 
 $(TOP)/checks/passed: $(TOP_STAMPS)/checks.sha1
 	rm -f $@ && mkdir -p $(TOP)/checks
 	for check in pin_alignment channel_cells clock_tree; do \
-	  LAYOUT_DEF=$(TOP_CHECKED) LAYOUT_LEFS='$(TOP_LEFS)' LAYOUT_LIBS='$(TOP_CHECK_LIBS)' \
+	  $(if $(TOP_CLOCK_LIMITS),CLOCK_LIMITS='$(TOP_CLOCK_LIMITS)') LAYOUT_DEF=$(TOP_CHECKED) LAYOUT_LEFS='$(TOP_LEFS)' LAYOUT_LIBS='$(TOP_CHECK_LIBS)' \
 	    TILE_LIB=$(TOP_TILE_VIEWS)/cpr_tile_SS.lib \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit signoff/scripts/$$check.tcl \
 	    > $(TOP)/checks/$$check.log 2>&1; \
