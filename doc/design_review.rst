@@ -185,3 +185,34 @@ P10  minor    Both level-1 buffers of the top tree hung on one root     Each hal
 P11  minor    Flat hold inside tile 11 was +1.95 ps where the tile's    Paths between the tile's own registers are repaired to 15 own flat timing; sign-off hold of
               own run gave +8.5 ps.                                     ps of hold.                                               ``cpr_tile_lp``
 ==== ======== ========================================================= ========================================================= ==========================================
+
+Release 1.3: the speed grade at 888 ps
+--------------------------------------
+
+The clock and budget sections of the plan for release 1.3 (*isabela-cpr specification*, Release 1.3 at 888 ps) were
+read against the requirements and release 1.3's limits alone, before the release's layouts were built, by working
+the tile budgets at 860 ps, the skew split, the insertion budgets, hold at FF across channels and at ``eq_*`` and
+``dr_*``, and the paths that cross eight tiles.
+
+==== ======== ========================================================= ========================================================= ==========================================
+ID   severity failing case                                              fix                                                       covered by
+==== ======== ========================================================= ========================================================= ==========================================
+T1   serious  The limited skew changes from the whole path, early and   None: the requirement names the skew within a clock,      own ``flat_timing`` and ``clock_tree``,
+              late derates from the pin (113.6 ps with release 1.2's    which timing with pessimism removal takes pair by pair; a each seen to fail on a bad input
+              trial entry delay), to the pair figure with credit at the delay that every register shares cannot skew two of them.
+              divergence point. By the old reading a common delay of    The whole-path figure stays in both reports as a second
+              150 ps gives about 117 ps against 100.                    number, and the limit stays 100 ps.
+T2   serious  Sized from the tile's view (136 ps) and the top tree (286 The chain is sized from late arrivals with their 5%       own ``flat_timing`` (insertion) and
+              ps) without derates, a chain to 575 ps puts the latest    derate, and stops before the estimate would pass 575 ps;  ``clock_tree`` on the routed top
+              register at 1.05 x 575 = 604 ps, over the 595 ps cap; and the routed top is checked against 595 ps, and the top
+              a chain that stops one cell past 575 ps reaches 595 to    tree against 440 ps.
+              600 ps before routing.
+T3   minor    Nothing holds the tile's tree to its new 150 ps: 146 ps   None as a separate limit: the latest register of the      own ``clock_tree`` (tile pins plus the
+              at SS plus 5% is 153 ps, and with the top tree at 440 ps  block, tile pin plus the view's longest tree path, is     view's longest path) and ``flat_timing``
+              the block reads 593 ps against the 590 ps budget.         held to 595 ps by both own clock checks, which bind the
+                                                                        sum that the budgets share out.
+T4   minor    The valid bus from the control crosses seven tiles to     None: the control's launch lies inside the control region own ``flat_timing`` at 888 ps: no path
+              slot 7 in one cycle with no launch budget: 129 + 7 x 60 + next to channel 0, and flat timing times the path whole.  from the control into a tile under +100 ps
+              215 = 764 ps, which leaves 96 ps against a pair skew of                                                             on release 1.2's layouts
+              up to 100 ps.
+==== ======== ========================================================= ========================================================= ==========================================

@@ -589,3 +589,105 @@ tiles' registers at about 550 ps, the block skew that the top's clock tree check
 The top's control is placed inside the control region, west of channel 0. Without the region, timing-driven
 placement with the new tile's views drew a cone of the announcement logic to the free rows at the east end of the
 row.
+
+Release 1.3 at 888 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a speed grade for a 144 GBd derivative: release 1.2's function, power changes, ports, pins, outline
+and latency of 20 cycles, with ``clk_dsp`` at 888 ps (1.126 GHz). The block takes 128 symbols a cycle, 144.1 GBd. The
+``eq_*`` input delay of 330 ps and the ``dr_*`` output delay of 375 ps stay as they are, because they are the
+neighbours' own clock-to-output and wire delays and do not shrink with our period. Release 1.2's layouts timed at 888
+ps (``runs/speed_1_3.rst``) miss by 43 ps inside the tile, by 48 ps in flat timing of the tiles' logic and by 51 ps on
+the phases to ``dr_*``, while every path across a channel keeps over 100 ps. The tile's misses lie in its arithmetic
+(block and sample CORDIC, window pre-adders, sample power and statistics sums), which synthesis and repair at 888 ps
+close within the SLVT share, so release 1.3 takes release 1.2's patched RTL as it is and moves no register. The
+phases' miss comes from their hold cells to the derotator's clock, which the clock entry below removes.
+
+Tile constraints in release 1.3
+"""""""""""""""""""""""""""""""
+
+A tile's budgets now come out of 888 - 28 = 860 ps. Every share of the table in Tile constraints keeps its value in
+ps, so every maximum delay is 53 ps smaller, and the minimum delays, which set the hold across a channel, stay:
+
+============================================= =========== ============ ===========
+port group                                    budget (SS) delay (max)  delay (min)
+============================================= =========== ============ ===========
+inputs to registers (tracks, chains, scan)    260 ps      600 ps       -37 ps
+registered outputs                            150 ps      710 ps       -32 ps
+``dq_*_in``, ``vb_in`` (capture)              215 ps      645 ps       -37 ps
+``dq_*_out``, ``vb_out`` (launch)             120 ps      740 ps       -32 ps
+slot bus feedthrough                          60 ps       port to port -77 ps
+window track feedthrough                      60 ps       port to port 45 ps
+``sym_data``                                              475 ps       -37 ps
+``phase_data``                                            450 ps       -62 ps
+============================================= =========== ============ ===========
+
+- A registered path from tile to tile takes 150 + 260 = 410 ps of the 860 ps. The rest covers the skew between the
+  two registers (at most 100 ps, below) with over 300 ps to spare, so these budgets do not bind the block.
+- A value on a slot bus crosses at most eight tiles in a cycle: 120 + 7 x 60 + 215 = 755 ps, which leaves 105 ps for
+  the skew between its launching and capturing registers. At the skew budget of 100 ps below, 5 ps are left;
+  release 1.2's layouts, whose pair skew is about 70 ps and whose tiles keep a few ps inside each share, give these
+  paths over 100 ps at 888 ps in flat timing. The slot bus is the only path that the budgets bring near the period,
+  and flat timing checks it.
+- Hold across a channel does not depend on the period: 40 ps of clock-to-pin and 45 ps of pin-to-register at FF,
+  as in release 1.0.
+- ``sym_data`` keeps 475 ps and ``phase_data`` 450 ps. With the later clock of the block (below), the time from the
+  equalizer's registers at 595 ps to the earliest tile register shrinks, so 475 ps is more than the top needs.
+  ``phase_data`` keeps its 70 ps of hold after the tile's mean clock arrival.
+
+The tile's flow reads the output budgets as sign-off does. The place-and-route tool times the reference register
+of an output delay as a capturing register, at its early arrival for setup and its late one for hold, with a credit
+for the clock path that it shares with the launching register; sign-off counts from the register's late arrival for
+setup and its early one for hold, with no credit. On one layout the flow read the outputs about 18 ps worse at SS
+and 11 ps worse at FF, so its repairs swapped cells to SLVT that the timing did not need. From the clock tree on,
+each such output delay is set again against the clock edge less the arrival that sign-off counts from
+(``flow/common/port_reference.tcl``), and the two then agree within 1 ps on every port group. The recovery of SLVT
+cells with 20 ps to spare stays, for power.
+
+Clock in release 1.3
+""""""""""""""""""""
+
+Skew within ``clk_dsp`` is taken pair by pair: for every two registers of the block, the latest arrival at one less
+the earliest arrival at the other, less the late less early arrival at the last pin that their two clock paths
+share. This is the skew that timing with clock reconvergence pessimism removal sees. Flat timing and the top's own
+clock tree check both give this figure and hold it to 100 ps, and both report the skew along the whole path from
+the clock pin, without that credit, as a second number. The 100 ps are shared out at SS:
+
+================================================================= =========
+part                                                              budget
+================================================================= =========
+spread between the tile clock pins (late less late)               20 ps
+skew inside a tile, the tile's own tree                           40 ps
+derate on the unshared clock paths (5% early and late, up to      40 ps
+400 ps below the point where two registers' paths divide)
+total                                                             100 ps
+================================================================= =========
+
+Release 1.2 measured a spread of 12.2 ps and a tile skew of about 25 ps, and the top tree divides in channel 8 about
+75 ps after the pin, so the unshared paths are at most about 350 ps on each side.
+
+The block's insertion moves up to the neighbours' 595 ps with a common delay at the clock entry: a chain of BUFx4
+cells in channel 8, between the entry buffer and the two roots. Every register of the block shares it, so it adds
+nothing to the pair skew, and at FF it delays every launch of a phase by about 0.65 of its SS delay, which the
+phases' hold to the derotator's clock no longer needs to fill with hold cells. The insertion budgets at SS, late
+arrival, derates included:
+
+=========================================================== =============== ===============
+part                                                        release 1.2     release 1.3
+=========================================================== =============== ===============
+clock pin to tile clock pins (top tree)                     300 ps          440 ps
+tile clock pin to its latest register (tile tree)           250 ps          150 ps
+latest register of the block                                595 ps          590 ps
+=========================================================== =============== ===============
+
+The tile's own tree reaches its latest register in about 136 ps by its view, and the top tree in about 286 ps
+without the chain. The flow sizes the chain from the tile's view: it adds cells behind the entry buffer until the
+latest register of the block would pass 575 ps by the placement estimate, which leaves 20 ps of the 595 ps cap to the
+routed wires. The top's own clock tree check holds the top tree to 440 ps and the spread to 20 ps in release 1.3.
+
+The phases' hold at the derotator keeps its constraint (595, 462 and 388 ps at SS, TT and FF, counted from the
+block's mean register arrival), and the top's repair adds hold cells to a phase only where the later clock leaves a
+miss. The ``eq_*`` inputs are timed for hold against the equalizer's clock in the same way: the minimum input delay
+is the equalizer's latency at the corner less the block's mean register arrival. The port limit of the
+specification caps it at 0, which is the stricter value while the block's registers are clocked before the
+equalizer's, so the equalizer's clock binds only where the block's is later.
