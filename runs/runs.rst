@@ -37,6 +37,11 @@ tile  fe9d394   1.2 release, PASS    +2.6         0          +6.5         0     
 top   fe9d394   1.2 release, PASS    +46.5        0          +8.3         0          0        18,102    2,305
 tile  71f5e11   1.2 at 888 ps        -43.4        -7,832     +6.5         0          not run  31,930    4,181
 top   71f5e11   1.2 at 888 ps        -6.5         -179       +8.3         0          not run  18,102    2,305
+tile  trial     1.3 trial A          -4.5         n/a        +6.0         0          not run  n/a       n/a
+tile  trial     1.3 trial C          +0.35        0          +6.9         0          not run  33,690    4,352
+top   trial     1.3 trial F          +3.37 flat   0          +7.04 flat   0          not run  17,371    2,227
+tile  5c59272   1.3 record, PASS     +0.35        0          +6.9         0          0        33,690    4,352
+top   5c59272   1.3 record, PASS     +91.5        0          +13.6        0          0        17,371    2,227
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
@@ -69,8 +74,9 @@ Records
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
 in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for both levels of release 1.0 in the third
-clean run, for the top of release 1.1 on the layout of commit 2278618, and for both levels of release 1.2 on the
-layouts of commit 5092d31; the release runs compare with them. Rows marked trial are layouts of uncommitted states
-while release 1.2 was worked out (``runs/power_1_2.rst``); their timing is the sign-off command's, flat where it says
+clean run, for the top of release 1.1 on the layout of commit 2278618, for both levels of release 1.2 on the
+layouts of commit 5092d31, and for both levels of release 1.3 on the layouts of commit 5c59272; the release runs
+compare with them. Rows marked trial are layouts of uncommitted states
+while releases 1.2 and 1.3 were worked out (``runs/power_1_2.rst``, ``runs/speed_1_3.rst``); their timing is the sign-off command's, flat where it says
 so.
 The top's DRC count is of markers in the windows that the deck sampled.
