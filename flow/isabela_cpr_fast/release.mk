@@ -71,7 +71,8 @@ fast-checks: lp-sources
 	$(MAKE) POWER=$(FAST_CHECKS)/power POWER_DESIGN=designs/isabela_cpr_fast.json POWER_TILE_NETLIST=$(FAST_TILE)/final.v \
 	  POWER_TILE_SPEF=$(FAST_TILE)/views/cpr_tile_TT.spef POWER_TILE_LIB=$(FAST_TILE)/views/cpr_tile_TT.lib \
 	  POWER_TOP_NETLIST=$(FAST)/final.v POWER_TOP_SPEF=$(FAST)/final.spef POWER_TOP_DEF=$(FAST)/final.def \
-	  POWER_TOP_REPORT=build/signoff/isabela_cpr_fast/report.json check-power || status=1; \
+	  POWER_TOP_REPORT=build/signoff/isabela_cpr_fast/report.json \
+	  POWER_TILE_SDC=$(FAST_TILE_SDC) POWER_TOP_SDC=constraints/isabela_cpr_fast.func.sdc check-power || status=1; \
 	exit $$status
 
 # PICTURES
