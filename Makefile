@@ -232,7 +232,7 @@ $(TILE)/equivalence/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v 
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# The test command. Two chains run side by side with their threads pinned. One runs the lock, design, bench,
+# The test command. The status crossing's own bench runs first. Then two chains run side by side with their threads pinned. One runs the lock, design, bench,
 # coverage and mutant checks of release 1.0's top and the lock, design and bench checks of the tops of releases 1.1,
 # 1.2 and 1.3. The other runs those of the tiles of releases 1.0 and 1.2, and of release 1.3's tile, the newest, with
 # its coverage and mutants, then that tile's flow through placement with its floorplan and scan check, equivalence of
@@ -245,6 +245,7 @@ CI_TILE_THREADS ?= 6
 
 ci:
 	$(SIGNOFF) lock
+	$(MAKE) status-cdc
 	$(MAKE) eco-sources lp-sources
 	$(MAKE) -j2 --output-sync=target ci-top-function ci-tile
 

@@ -78,3 +78,31 @@ gave the same lines as release 1.2 in all 600 runs. The same mutant in ``u_tile_
 1.2 passes, the sign-off's seed of the gaps run among them, and the other 8 fail at another point than release 1.2
 does. The first error of each is a phase off by a quarter turn from the carrier (89 runs) or a mismatch with the
 model (3 runs).
+
+Release 1.3
+-----------
+
+Release 1.3 runs release 1.2's RTL, so its mutants are drawn in the same modules. In the release run
+(``runs/release_1_3.rst``) the tile's run caught 29 of 30 over the modules drawn and 19 of 20 in control logic, with
+the same two survivors as release 1.2 (the gate of step 3 of a sample CORDIC and the middle-ring test of step 2). The
+top's run caught 28 of 30 and 17 of 20. Four of its five survivors are of release 1.2's kinds: ``accept_15`` in
+``u_tile_05``, the middle-ring test twice and the tile reset in the active-row gate of ``u_tile_14``. The fifth is new
+to this draw::
+
+    survivor 22 (all): rtl/cpr_status_cdc.sv:90: u_control.u_status_cdc.sts_ack stuck at 1 in
+      'sts_ack <= req_seen;', in the logic of u_control.u_status_cdc.sts_ack
+
+We read it as the hold value of the APB side's acknowledge stuck at 1: the flop loads 1 at every ``pclk`` edge without
+a copy (``tests/cases/status_ack_hold_stuck.patch``). The acknowledge then toggles, the APB side copies ``sts_held``
+at almost every ``pclk`` edge, and the ``clk_dsp`` side sends whenever the toggling acknowledge happens to match its
+request. Every copy still holds a value that the status had, so the top bench, whose status reads allow 100 ns for a
+copy in flight, reads the right values: ``make bench-seeds-mutant`` with this patch, on the tests ``class_switch``,
+``reset_apb`` and ``crossings`` at seeds 1 to 3, gave the same lines as release 1.2 in all 9 runs, where the
+acknowledge loading 1 at every copy (``tests/cases/status_ack_stuck.patch``) changed all 9. The fault is in the
+handshake: a copy can be taken while ``sts_held`` changes, which in silicon tears the 164-bit word. The locked bench
+stays as it is, so the crossing has a bench of its own, ``make status-cdc`` (``tests/cases/status_cdc_tb.sv``). It
+drives random status traffic with ``pclk`` at 10 ns and ``clk_dsp`` at 888 ps, resets each domain alone in
+mid-traffic, and checks at every edge that the acknowledge changes only with a copy and only to the synchronized
+request, that ``sts_held`` stays still from a request until its acknowledge returns, that every status value was a
+live value, and that the status follows the live value within 1 us. It passes on the RTL (and at seeds 2 to 9) and
+fails with both patches, with 549 and 3,782 errors.

@@ -127,3 +127,21 @@ bench-seeds-mutant:
 	join -j 1 $(MUTANT_FOLDER)/design.txt $(MUTANT_FOLDER)/mutant.txt \
 	  | awk '{ runs++; if ($$3 != $$5) { differ++; print "differs:", $$1, $$2, "->", $$4 } } \
 	    END { if (runs == 0) { print "no runs to compare"; exit 1 } printf "%d of %d runs differ\n", differ, runs }'
+
+# STATUS CROSSING
+# The status crossing's own bench checks its handshake edge by edge, which the top bench cannot see while the status
+# values stay right. STATUS_CDC_RTL may point at a patched copy of the RTL.
+STATUS_CDC := build/tests/status_cdc
+STATUS_CDC_RTL ?= rtl
+STATUS_CDC_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: status-cdc
+
+status-cdc:
+	mkdir -p $(STATUS_CDC) && rm -f $(STATUS_CDC)/files.f $(STATUS_CDC)/sim.log $(STATUS_CDC)/cells_L.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(STATUS_CDC_CELLS) > $(STATUS_CDC)/cells_L.v
+	realpath -e $(STATUS_CDC)/cells_L.v $(addprefix $(STATUS_CDC_RTL)/,cpr_sync.sv cpr_clock_gate.sv cpr_status_cdc.sv) \
+	  tests/cases/status_cdc_tb.sv > $(STATUS_CDC)/files.f
+	$(call simulate,$(STATUS_CDC)/files.f,status_cdc_tb,$(STATUS_CDC)/sim.log); status=$$?; \
+	  grep -E '^ERROR|status|STATUS CDC' $(STATUS_CDC)/sim.log; \
+	  test $$status -eq 0 && grep -q '^STATUS CDC PASS' $(STATUS_CDC)/sim.log
