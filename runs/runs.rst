@@ -42,6 +42,8 @@ tile  trial     1.3 trial C          +0.35        0          +6.9         0     
 top   trial     1.3 trial F          +3.37 flat   0          +7.04 flat   0          not run  17,371    2,227
 tile  5c59272   1.3 record, PASS     +0.35        0          +6.9         0          0        33,690    4,352
 top   5c59272   1.3 record, PASS     +91.5        0          +13.6        0          0        17,371    2,227
+tile  d454c66   1.3 release, PASS    +0.35        0          +6.9         0          0        33,690    4,352
+top   d454c66   1.3 release, PASS    +91.5        0          +13.6        0          0        17,371    2,227
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
@@ -71,6 +73,9 @@ Records
   layouts, the rebuild of releases 1.0 and 1.1, and the DRC windows judged over several draws.
 - ``speed_1_3.rst``: release 1.2's layouts timed at 888 ps, the failing endpoints by class, and the work of release
   1.3 on them.
+- ``release_1_3.rst``: the release run of release 1.3 with SIGNOFF PASS at both levels, the own checks on its
+  layouts, the rebuild of releases 1.0 to 1.2 with byte-identical final DEFs, and the DRC windows judged over several
+  draws.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
 in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for both levels of release 1.0 in the third

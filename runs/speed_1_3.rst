@@ -251,3 +251,28 @@ removal gives on a path between them. Most of the 85 ps is the derate on the 400
 The release 1.2 trial entry delay, rejected in release 1.2 at 113.6 ps by the old rule of the top's check, shares
 its delay with every register and adds nothing to the pair figure. The bad inputs ``bad-flat-timing-skew`` and
 ``bad-clock-tree-skew`` slow one leaf buffer of the control and fail at 162.6 and 157.0 ps.
+
+After: the release run
+----------------------
+
+The release run of commit d454c66 (``runs/release_1_3.rst``) built the layouts of tile trial C and top trial F again,
+byte for byte, and gave SIGNOFF PASS at both levels under the release bars. Before (release 1.2's layouts at 888 ps)
+and after:
+
+========================== ==================== ==================== ==========================================
+figure                     before               after                fix
+========================== ==================== ==================== ==========================================
+tile setup at SS           -43.4 ps, 358 ends   +0.35 ps             synthesis and repair at 888 ps, port timing
+                                                                     as sign-off, extracted repair to 5 ps
+tile hold at FF            +6.5 ps              +6.9 ps
+top setup at SS            -6.5 ps, 81 ends     +91.5 ps             entry delay; the tile's new views
+top hold at FF             +8.3 ps              +13.6 ps
+flat setup at SS           -51.5 ps, 6,663 ends +3.37 ps             both of the above
+flat hold at FF            +9.0 ps              +7.04 ps
+``dr_phase`` setup at SS   -51.49 ps            +77.59 ps            entry delay, phase hold cells removed
+insertion at SS            386 to 426 ps        513 to 543 ps        four BUFx4 ahead of the clock entry
+pair skew at SS            84.85 ps             76.49 ps             control's branch ahead of the roots
+tile power                 15.85 mW at 941 ps   17.34 mW (17.5)
+top's power figure         257.7 mW at 941 ps   281.6 mW (285)
+SLVT, whole block          19.8%                20.3%
+========================== ==================== ==================== ==========================================
