@@ -232,12 +232,15 @@ $(TILE)/equivalence/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v 
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# The test command. The status crossing's own bench runs first. Then two chains run side by side with their threads pinned. One runs the lock, design, bench,
-# coverage and mutant checks of release 1.0's top and the lock, design and bench checks of the tops of releases 1.1,
-# 1.2 and 1.3. The other runs those of the tiles of releases 1.0 and 1.2, and of release 1.3's tile, the newest, with
-# its coverage and mutants, then that tile's flow through placement with its floorplan and scan check, equivalence of
-# the placed tile with the RTL, and the early sign-off of release 1.3 at both levels (the tile on its placed layout,
-# the top on its synthesized netlist, timed with the new tile's own views).
+# The test command. The status crossing's own bench runs first. Then two chains run side by side with their threads
+# pinned. One runs the lock, design, bench, coverage and mutant checks of release 1.0's top, and the lock and design
+# checks of the tops of releases 1.1 and 1.2. The other runs the lock,
+# design and bench checks of the tiles of releases 1.0 and 1.2, and of release 1.3's tile, the newest, with its
+# coverage and mutants, then that tile's flow through placement with its floorplan and scan check, equivalence of the
+# placed tile with the RTL, the early sign-off of release 1.3 at both levels (the tile on its placed layout, the top on
+# its synthesized netlist, timed with the new tile's own views), and the lock, design and bench checks of release
+# 1.3's top. The top benches of releases 1.1 and 1.2 run in signoff-1.1 and signoff-1.2; release 1.3's top bench runs
+# release 1.2's RTL.
 SIGNOFF ?= signoff
 CI := build/ci
 CI_TOP_THREADS ?= 8
@@ -252,9 +255,8 @@ ci:
 ci-top-function:
 	$(SIGNOFF) run signoff/isabela_cpr.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_THREADS) \
 	  --out $(CI)/top
-	$(SIGNOFF) run signoff/isabela_cpr_eco.toml --only lock,design,bench -j $(CI_TOP_THREADS) --out $(CI)/eco
-	$(SIGNOFF) run signoff/isabela_cpr_lp.toml --only lock,design,bench -j $(CI_TOP_THREADS) --out $(CI)/lp
-	$(SIGNOFF) run signoff/isabela_cpr_fast.toml --only lock,design,bench -j $(CI_TOP_THREADS) --out $(CI)/fast
+	$(SIGNOFF) run signoff/isabela_cpr_eco.toml --only lock,design -j $(CI_TOP_THREADS) --out $(CI)/eco
+	$(SIGNOFF) run signoff/isabela_cpr_lp.toml --only lock,design -j $(CI_TOP_THREADS) --out $(CI)/lp
 
 ci-tile:
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench -j $(CI_TILE_THREADS) --out $(CI)/tile
@@ -269,6 +271,7 @@ ci-tile:
 	$(FAST_TOP_MAKE) -j1 THREADS=$(CI_TILE_THREADS) top-synth
 	$(SIGNOFF) run signoff/isabela_cpr_fast.toml --early $(FAST)/synth/isabela_cpr.v -j $(CI_TILE_THREADS) \
 	  --out $(CI)/top_fast_early
+	$(SIGNOFF) run signoff/isabela_cpr_fast.toml --only lock,design,bench -j $(CI_TILE_THREADS) --out $(CI)/fast
 
 # SIGN-OFF
 # Release 1.3 from a clean checkout: the tile and the top to GDS, then the sign-off command on each under the release
