@@ -234,13 +234,12 @@ $(TILE)/equivalence/placed/passed: $(TILE)/5_place.odb $(TILE)/synth/cpr_tile.v 
 # CONTINUOUS INTEGRATION
 # The test command. The status crossing's own bench runs first. Then two chains run side by side with their threads
 # pinned. One runs the lock, design, bench, coverage and mutant checks of release 1.0's top, and the lock and design
-# checks of the tops of releases 1.1 and 1.2. The other runs the lock,
-# design and bench checks of the tiles of releases 1.0 and 1.2, and of release 1.3's tile, the newest, with its
-# coverage and mutants, then that tile's flow through placement with its floorplan and scan check, equivalence of the
-# placed tile with the RTL, the early sign-off of release 1.3 at both levels (the tile on its placed layout, the top on
-# its synthesized netlist, timed with the new tile's own views), and the lock, design and bench checks of release
-# 1.3's top. The top benches of releases 1.1 and 1.2 run in signoff-1.1 and signoff-1.2; release 1.3's top bench runs
-# release 1.2's RTL.
+# checks of the tops of releases 1.1 and 1.2. The other runs the lock, design and bench checks of the tiles of
+# releases 1.0 and 1.2, and of release 1.3's tile, the newest, with its coverage and mutants, then that tile's flow
+# through placement with its floorplan and scan check, equivalence of the placed tile with the RTL, the early sign-off
+# of release 1.3 at both levels (the tile on its placed layout, the top on its synthesized netlist, timed with the new
+# tile's own views), and the lock, design and bench checks of release 1.3's top. The top benches of releases 1.1 and
+# 1.2 run in signoff-1.1 and signoff-1.2; release 1.3's top bench runs release 1.2's RTL.
 SIGNOFF ?= signoff
 CI := build/ci
 CI_TOP_THREADS ?= 8
