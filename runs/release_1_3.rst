@@ -213,6 +213,10 @@ layout                draw     windows      new        markers       stock marke
 ``isabela_cpr_fast``  release  291 of 1,455 291        0             593,843
 ``isabela_cpr_fast``  seed 1   291 of 1,455 184        0             588,393
 ``isabela_cpr_fast``  seed 2   291 of 1,455 133        0             597,701
+``isabela_cpr_fast``  seed 3   291 of 1,455 114        0             601,097
+``isabela_cpr_fast``  seed 4   291 of 1,455 96         0             591,436
 ===================== ======== ============ ========== ============= ====================
 
-The column new counts the windows that no draw above it in the table had judged. The five draws of the tile judged all of its 70 windows, and the three of the top 608 of its 1,455 (41.8%), all without a marker in a rule that stock blocks keep; the stock markers are the count in the rules that stock blocks break too.
+The column new counts the windows that no draw above it in the table had judged. The five draws of the tile judged all
+of its 70 windows, and the five of the top 818 of its 1,455 (56.2%), all without a marker in a rule that stock blocks
+keep; the stock markers are the count in the rules that stock blocks break too.
