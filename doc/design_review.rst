@@ -216,3 +216,35 @@ T4   minor    The valid bus from the control crosses seven tiles to     None: th
               215 = 764 ps, which leaves 96 ps against a pair skew of                                                             on release 1.2's layouts
               up to 100 ps.
 ==== ======== ========================================================= ========================================================= ==========================================
+
+Release 1.3: held statistics sample and ``dr_valid`` in reset
+-------------------------------------------------------------
+
+The changed sections of the plan (Statistics, SNR and class, Hysteresis, Reset sequence and acceptance) were read
+against the requirements alone, by working the decision's integer arithmetic, the defaults against a table of ``16 R``
+recomputed from the text, the hysteresis bands on the new scale, edge inputs and the timing of ``dr_valid`` around a
+reset, with Monte Carlo runs of the whole decision where a rate was needed.
+
+==== ======== ========================================================= ========================================================= ==========================================
+ID   severity failing case                                              fix                                                       covered by
+==== ======== ========================================================= ========================================================= ==========================================
+U1   serious  Below 14 dB ``16 R`` rises about 8% per dB, so a band of  None in the logic: the band keeps release 1.1's           no test; the limit of ``h`` is in the
+              ``h = 15`` (23%) spans about 2.5 dB. After 24 dB, at 9 dB definition, which software already sets. The              specification (Hysteresis)
+              ``u0 = 253`` and ``u1 = 292`` both pass ``16 R = 299``,   specification states that ``h`` of 10 or less keeps the
+              so class 2 holds where class 0 is right.                  class within one, and that 15 can hold it two away.
+U2   serious  An interval with far fewer accepted frames than 2^e loses None in this release: ``A``, ``C`` and ``F`` are scaled   listed in the README
+              the precision of ``A``, ``C`` and ``F``: at ``e = 16``    by the exponent as in release 1.0, whose estimate has the
+              and ``NV = 1000``, 13 dB reads class 7.                   same fault, and the change makes it no worse.
+U3   serious  At ``e = 10`` the estimate at 23 dB is two classes low in None: release 1.0's estimate at 0 degrees, its best case, top ``+test=snr_turned`` and ``snr_spin``
+              about 4% of intervals (Monte Carlo of the decision).      spreads the same (6 of 200 intervals two low at 23 dB in  at ``e = 11``
+                                                                        the same kind of run, against 5 of 200 with the held
+                                                                        sample at 30 degrees).
+U4   minor    Noise alone far above the signal leaves few samples       None: such input lies outside the normalized levels of    listed in the README
+              inside the bound, and the held samples repeat: at         the requirements.
+              ``e = 12`` class 2 or 3 in 9 of 300 intervals.
+U5   serious  ``dr_valid`` now falls asynchronously, and can fall       The integration notes state that the fall is asynchronous top ``+test=reset_edge``; own
+              inside the derotator's setup window of the edge that      to the derotator's clock, so the derotator takes its      ``flat_timing`` (``rst_dsp_n`` to
+              follows.                                                  reset from the same ``rst_dsp_n`` or treats the fall as   ``dr_valid``)
+                                                                        asynchronous. The specification no longer claims a
+                                                                        sampled edge.
+==== ======== ========================================================= ========================================================= ==========================================

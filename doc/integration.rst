@@ -101,12 +101,17 @@ ports                          budget                  note
 Resets and registers
 --------------------
 
-Both resets are asserted asynchronously and released through synchronizers in the control. Either can be pulsed
-alone. After ``rst_dsp_n`` the block ignores ``eq_data`` until its first accepted frame, holds ``dr_valid`` low until
-20 cycles after it, and keeps every APB register. While the APB side is in reset, ``apb_pready`` is low and no access
-completes. The full rules are in *isabela-cpr specification*, section Reset of one domain alone, and the register map
-in *isabela-cpr interface*, section APB registers. From release 1.1, ``CTRL[19:16]`` sets the hysteresis of the
-automatic class; software written for release 1.0 must write 0 there, and then sees release 1.0's behaviour.
+Both resets are asserted asynchronously and released through synchronizers in the control. Either can be pulsed alone.
+``dr_valid`` falls as soon as ``rst_dsp_n`` is asserted, through the clear of the reset synchronizer and one gate,
+within one ``clk_dsp`` period less the output delay of 375 ps. The fall is asynchronous to the derotator's clock, so the
+derotator takes its reset from the same ``rst_dsp_n``, or treats that fall as asynchronous. After ``rst_dsp_n`` the
+block ignores ``eq_data`` until its first accepted frame, holds ``dr_valid`` low until 20 cycles after it, and keeps
+every APB register. While the APB side is in reset, ``apb_pready`` is low and no access completes. The full rules are in
+*isabela-cpr specification*, section Reset of one domain alone, and the register map in *isabela-cpr interface*, section
+APB registers. From release 1.1, ``CTRL[19:16]`` sets the hysteresis of the automatic class; software written for
+release 1.0 must write 0 there, and then sees release 1.0's behaviour. In release 1.3 the SNR thresholds are on the
+scale of the block's estimate ``16 R``, with new defaults, and software that writes its own thresholds takes them from
+the table of ``16 R`` against ``Es / N0`` in *isabela-cpr specification*, section SNR and class.
 
 Power
 -----

@@ -16,7 +16,8 @@ port             dir width clock  function
 ``eq_valid``     in  1     dsp    frame on ``eq_data`` is valid
 ``eq_data``      in  4096  dsp    symbol ``s`` at bits ``32s+31:32s``: X I ``[7:0]``, X Q ``[15:8]``, Y I ``[23:16]``,
                                   Y Q ``[31:24]``, two's complement
-``dr_valid``     out 1     dsp    ``dr_phase`` holds the phases of an accepted frame
+``dr_valid``     out 1     dsp    ``dr_phase`` holds the phases of an accepted frame; 0 from the assertion of
+                                  ``rst_dsp_n``
 ``dr_phase``     out 384   dsp    block ``k`` (symbols ``4k`` to ``4k+3``) at bits ``12k+11:12k``, turn fraction
 ``pclk``         in  1            APB clock, 10 ns, asynchronous to ``clk_dsp``
 ``presetn``      in  1     async  reset of the APB side, active low
@@ -154,13 +155,19 @@ address                 name   access fields
 0x010, 0x014            M2     RO     ``TS2`` bits 31:0, 35:32
 0x018, 0x01C            M4     RO     ``TS4`` bits 31:0, 43:32
 0x020, 0x024            INC    RO     ``TSI`` bits 31:0, 43:32
-0x040 + 4j, j = 0..6    THRESH RW     ``[11:0]`` threshold ``tj``, unsigned 8.4 linear SNR
+0x040 + 4j, j = 0..6    THRESH RW     ``[11:0]`` threshold ``tj``, unsigned 8.4, on the scale of the estimate
+                                      ``16 R``
 0x080 + 8k, k = 0..7    ROW_W  RW     ``[5:0]`` w0, ``[11:6]`` w1, ``[17:12]`` w2, ``[23:18]`` w3, ``[29:24]`` w4
 0x084 + 8k              ROW_L  RW     ``[2:0]`` len; a write commits row ``k``
 ======================= ====== ====== ==================================================================================
 
 Unused bits read 0 and ignore writes, and writes to read-only registers are ignored without an error. Read data is
-taken at the end of the setup phase. Reset values are in brackets and in the class table of the specification.
+taken at the end of the setup phase. Reset values are in brackets and in the class table of the specification. The
+status registers read 0 after ``presetn`` until the first status copy after it.
+
+After a reset of ``clk_dsp`` each status field is 0 until first set: the active class by the first announcement
+reached, the others by the first decision in cycle ``B1 + 512``. ``M2`` and ``M4`` hold the sums of the held samples
+(*isabela-cpr specification*, Statistics).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -182,4 +189,6 @@ Requests that meet
 - An access in the first ``pclk`` cycle after ``presetn`` is released waits (``apb_pready`` low) until the synchronized
   reset ends, then completes normally.
 - Status registers follow the ``clk_dsp`` side within about 1 us (*isabela-cpr specification*, Clock domains and
-  crossings).
+  crossings). While ``STATUS.ready`` reads 0 because of a reset of ``clk_dsp``, ``STATUS[2:0]``, ``STATUS[6:4]`` and
+  ``STATUS[9]`` are undefined. The status of the restarted side reaches the status registers within about 1 us after
+  ``rst_dsp_n`` is released.

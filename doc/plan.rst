@@ -8,11 +8,11 @@ built on ASAP7 as sixteen copies of one hardened tile, ``cpr_tile``, and a top l
 control and wires the tiles into a ring.
 
 The estimator is the angle-based fourth-power (Viterbi and Viterbi) scheme of *Analysis of Phase Recovery Algorithms for
-DP-QPSK Optical Receivers* (section III-A and III-D), extended to 16QAM by class partitioning: only inner- and outer-ring
-symbols, whose angles sit at odd multiples of 45 degrees, enter the estimate. Block sums are filtered with a symmetric
-Wiener (ML) window whose weights software chooses by SNR class, and the quarter-turn ambiguity is removed with the phase
-unwrapping rule of the same paper (equation 12). The SNR comes from the second and fourth moments, as in section III-C,
-with the kurtosis of 16QAM in place of that of QPSK.
+DP-QPSK Optical Receivers* (section III-A and III-D), extended to 16QAM by class partitioning: only inner- and
+outer-ring symbols, whose angles sit at odd multiples of 45 degrees, enter the estimate. Block sums are filtered with a
+symmetric Wiener (ML) window whose weights software chooses by SNR class, and the quarter-turn ambiguity is removed with
+the phase unwrapping rule of the same paper (equation 12). The SNR comes from the second and fourth moments, as in
+section III-C, taken over the inner and middle rings of 16QAM and with their kurtosis in place of that of QPSK.
 
 Ports, registers and the timing seen at every port are in *isabela-cpr interface*. This document fixes the arithmetic,
 the ring, the control and the physical plan. Every format, truncation and iteration count below is normative, and the
@@ -140,13 +140,23 @@ Statistics
 
 Each tile accumulates three sums over the accepted frames of a statistics interval:
 
-- ``S2``, 32 bits: ``p2 = I^2 + Q^2`` of one sample per frame, symbol 0 of the tile, polarization X when bit 0 of the
-  frame number is 0 and Y otherwise.
-- ``S4``, 40 bits: ``p4 = (p2 * p2) >> 7`` of the same sample.
+- ``S2``, 32 bits: ``p2`` of the held sample, once per accepted frame.
+- ``S4``, 40 bits: ``p4 = (p2 * p2) >> 7`` of the held sample, once per accepted frame.
 - ``SI``, 40 bits: ``delta^2`` for every block of the tile, where ``delta = r[k] - r[k-1] + 4096 * d[k]`` is the
   increment between consecutive unwrapped estimates (at most 2048 in magnitude; ``r[k-1]`` as for the unwrap).
 
 None of them can overflow in an interval of 2^16 frames.
+
+The statistics sample of frame ``F`` is symbol 0 of the tile, polarization X when bit 0 of ``F`` is 0 and Y otherwise,
+with ``p2 = I^2 + Q^2``. When ``F`` is accepted and ``p2 < 14336`` (7 * 2^11), the sample becomes the held sample, and
+``S2`` and ``S4`` of frame ``F`` take it. Otherwise the held sample stays as it was, and after reset it is 0
+(``p2 = p4 = 0``).
+
+The bound lies between the middle ring (magnitude 101.2) and the outer ring (135.8), and below 127^2, so a held sample
+never has a component that saturated at 8 bits. The outer points leave the axes as the carrier phase turns them, and
+their saturated components would change the fourth moment with the phase. Repeating the held sample in place of one
+that is left out keeps one term per accepted frame, so ``NV`` still counts the terms. In a stream of independent
+symbols the held sample has the distribution of a sample inside the bound.
 
 SNR and class
 ~~~~~~~~~~~~~
@@ -154,7 +164,8 @@ SNR and class
 The reference paper estimates signal energy and noise from the moments of a constant-modulus signal (section III-C,
 equations 20 and 21). For a constellation of kurtosis ``kappa = E|s|^4 / (E|s|^2)^2`` in complex Gaussian noise,
 ``E|r|^2 = S + N`` and ``E|r|^4 = kappa S^2 + 4 S N + 2 N^2``, so ``S^2 = (2 M2^2 - M4) / (2 - kappa)`` and
-``N = M2 - S``. 16QAM has ``kappa = 1.32``, and the paper's QPSK case is ``kappa = 1``.
+``N = M2 - S``. The paper's QPSK case is ``kappa = 1``. The held samples come from the inner and middle rings of
+16QAM, twelve points with ``kappa = 1.2645``, so the estimate ``R = S / N`` is the SNR of those samples.
 
 At the end of interval ``n``, of length 2^e frames, the control holds the totals over all tiles ``TS2`` (36 bits),
 ``TS4`` (44 bits) and ``TSI`` (44 bits), and the number ``NV`` of accepted frames. It forms::
@@ -162,19 +173,31 @@ At the end of interval ``n``, of length 2^e frames, the control holds the totals
     A = TS2 >> (e + 4)       F = NV >> (e - 10)       C = TS4 >> (e + 4)
     G = 16 * A * A - C * F   (signed)
 
-so that ``M2 = 1024 A / F`` and ``M4 = 2^17 C / F`` and ``2 M2^2 - M4 = 2^17 G / F^2``. ``Es / N0 >= t / 16`` is then
-``32 G (16 + t)^2 >= 174 t^2 A^2``, where 174/256 stands for ``2 - kappa = 0.68``. The automatic class is decided in
-this order, with no division:
+so that ``M2 = 1024 A / F`` and ``M4 = 2^17 C / F`` and ``2 M2^2 - M4 = 2^17 G / F^2``. ``R >= t / 16`` is then
+``32 G (16 + t)^2 >= 188 t^2 A^2``, where 188/256 stands for ``2 - kappa = 0.7355``. It is rounded down, so a clean
+signal gives a noise estimate at or below zero. The automatic class is decided in this order, with no division:
 
 1. ``NV = 0``: the class is left as it was.
 2. ``A = 0`` (no signal) or ``G < 0`` (no real square root): class 0.
-3. ``32 G >= 174 A^2`` (noise estimate at or below zero): class 7.
-4. Otherwise the number of thresholds ``t0`` to ``t6`` (unsigned 8.4 linear SNR) for which
-   ``32 G (16 + u)^2 >= 174 u^2 A^2``, where ``u`` is the threshold moved by the hysteresis below. The thresholds need
+3. ``32 G >= 188 A^2`` (noise estimate at or below zero): class 7.
+4. Otherwise the number of thresholds ``t0`` to ``t6`` (unsigned 8.4, on the scale of ``16 R``) for which
+   ``32 G (16 + u)^2 >= 188 u^2 A^2``, where ``u`` is the threshold moved by the hysteresis below. The thresholds need
    not be in order.
 
 Normalizing by the count of accepted frames keeps the estimate right when the equalizer leaves cycles empty. At
 128 GBd one cycle in 17 carries no data, and dividing by 2^e alone would scale ``M2`` and ``M4`` unequally.
+
+``R`` does not depend on the carrier phase, but it is not ``Es / N0``. At high SNR it is ``Es / N0`` times 11/15, the
+mean energy of the twelve points (7,509) over that of all sixteen (10,240). At low SNR the bound cuts off the noise, so
+``R`` falls more slowly than ``Es / N0``, and with noise alone ``16 R`` stays below 323, the value for samples spread
+evenly over the disc inside the bound (``kappa = 4/3``). The thresholds are therefore given on the scale of ``16 R``.
+For DP-16QAM in complex Gaussian noise, from the distribution of the rounded samples and with the bound and the
+constant above, ``16 R`` is:
+
+=============== ===== ===== ===== ===== ===== ===== ===== ===== =====
+``Es / N0`` dB  8     10    12    14    16    18    20    22    24
+``16 R``        276.7 322.8 381.4 471.7 619.0 865.0 1291  2055  3437
+=============== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 Hysteresis (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,8 +211,11 @@ state ``pj``, set when it passed at the last automatic decision, and is tested i
     uj = min(tj + floor(tj * h / 64), 4095)        if pj = 0
 
 The class is still the number of thresholds that pass, and each one is moved by its own bit, so the thresholds still
-need not be in order. A threshold of 0 stays at 0, and one of 4095 that has not passed stays at 4095. With ``h = 0``
-every ``uj`` equals ``tj``, and every output is that of release 1.0.
+need not be in order. Below 14 dB ``16 R`` rises only about 8% per dB, so a band spans more dB there than near the top.
+With the default thresholds and the expected ``16 R`` of the table below, ``h`` of 10 or less keeps the class within one
+of that of the true ``Es / N0`` whatever the last class was, and ``h = 15`` can hold a class two away. A threshold of 0
+stays at 0, and one of 4095 that has not passed stays at 4095. With ``h = 0`` every ``uj`` equals ``tj``, and every
+output is that of release 1.0.
 
 The decision writes the bits as follows, and they take effect in cycle ``Bn + 512`` with the automatic class:
 
@@ -248,7 +274,9 @@ The RTL of release 1.0 is frozen at commit 431a749. A later change needs a reaso
 test. Release 1.1 adds the hysteresis of the automatic class as a functional ECO of the top level: its RTL, model and
 bench changes are patches applied to a copy, so the frozen sources still build release 1.0. Release 1.2 lowers the
 tile's power with a patch of the tile's RTL applied after them (Power in release 1.2); every port keeps its value
-in every cycle, and the stages of the table above stay where they show at a port.
+in every cycle, and the stages of the table above stay where they show at a port. Release 1.3 applies one more patch
+to the RTL, model and bench of release 1.2: the held statistics sample and its thresholds (Statistics, SNR and class)
+and ``dr_valid`` cleared in reset (Reset sequence and acceptance). Releases 1.0 to 1.2 keep their own behaviour there.
 
 The ring
 --------
@@ -313,8 +341,8 @@ Reset and time base
   ``R + p``. It holds its own logic in reset for ``16 - p`` more cycles, with the hold counter outside that reset, so
   that every tile leaves reset in cycle ``R + 16``, where ``T = 0``.
 - In reset, every control register of a tile is cleared: ``T``, the acceptance pipeline, ``Q``, the held last raw
-  estimate, the statistics sums and chain, the pending announcements and the active row (all zero). Datapath registers
-  have no reset. Every tile output is defined from cycle ``T = 24`` on.
+  estimate, the held statistics sample, the statistics sums and chain, the pending announcements and the active row (all
+  zero). Datapath registers have no reset. Every tile output is defined from cycle ``T = 24`` on.
 
 Announcements
 ~~~~~~~~~~~~~
@@ -333,9 +361,9 @@ Statistics chain
 
 Each tile has a five-word segment of a westbound word-serial chain. Every cycle the words move one place west:
 ``st_out`` is word 0, word ``j`` takes word ``j + 1`` and word 4 takes ``st_in``. For a latch at frame ``F`` every tile
-loads its segment, in place of a shift, so that ``st_out`` shows word 0 in cycle ``F + 20``. The words are ``S2``, ``S4[31:0]``,
-``S4[39:32]``, ``SI[31:0]`` and ``SI[39:32]``, zero-extended. The control sees slot ``s``'s word ``w`` on slot 0's
-``st_out`` in cycle ``F + 20 + 5s + w``, and has all 80 words after cycle ``F + 99``.
+loads its segment, in place of a shift, so that ``st_out`` shows word 0 in cycle ``F + 20``. The words are ``S2``,
+``S4[31:0]``, ``S4[39:32]``, ``SI[31:0]`` and ``SI[39:32]``, zero-extended. The control sees slot ``s``'s word ``w`` on
+slot 0's ``st_out`` in cycle ``F + 20 + 5s + w``, and has all 80 words after cycle ``F + 99``.
 
 Control
 -------
@@ -345,11 +373,13 @@ Clock domains and crossings
 
 The control has a ``pclk`` side (APB registers) and a ``clk_dsp`` side. ``rst_dsp_n`` and ``presetn`` assert
 asynchronously and are released through two-stage reset synchronizers in their own clocks; the internal reset of a side
-is asserted while its synchronizer output is low. Every other crossing goes through the two-flop synchronizer
-``cpr_sync``, whose stages are cleared by the reset of their destination domain, and multi-bit values cross as held
-data qualified by a synchronized toggle.
+is asserted while its synchronizer output is low. A side's registers take their reset values at the first rising edge of
+its clock after its reset is asserted. ``apb_pready`` and ``dr_valid`` fall at once. Every other crossing goes through
+the two-flop synchronizer ``cpr_sync``, whose stages are cleared by the reset of their destination domain, and multi-bit
+values cross as held data qualified by a synchronized toggle.
 
-Configuration, ``pclk`` to ``clk_dsp``. Each rule acts at a rising edge of its clock and reads the values from before it.
+Configuration, ``pclk`` to ``clk_dsp``. Each rule acts at a rising edge of its clock and reads the values from before
+it.
 
 - The APB side keeps a flag ``dirty``, which is 1 after reset, is set by every completed write to ``CTRL``, ``THRESH``
   or ``ROW_L``, and is set while the synchronized ``need_cfg`` from the ``clk_dsp`` side is 1.
@@ -358,7 +388,7 @@ Configuration, ``pclk`` to ``clk_dsp``. Each rule acts at a rising edge of its c
   again).
 - The ``clk_dsp`` side synchronizes ``cfg_req`` through two flops. When the second flop differs from ``cfg_ack``, it
   copies ``cfg_held`` into its own configuration, sets ``cfg_ack`` to the second flop, sets ``configured`` and clears
-  ``need_cfg``. ``need_cfg`` is 1 and ``configured`` 0 after a reset of ``clk_dsp``.
+  ``need_cfg``. ``need_cfg`` is 1, ``configured`` 0 and the copy holds the defaults after a reset of ``clk_dsp``.
 
 Status, ``clk_dsp`` to ``pclk``. The ``clk_dsp`` side copies its live status into ``sts_held`` and inverts ``sts_req``
 whenever ``sts_req`` equals the synchronized ``sts_ack`` and either the two differ or a configuration copy has been
@@ -372,12 +402,16 @@ Reset sequence and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - When its reset is released, the ``clk_dsp`` side drives the reset chain low for 32 more cycles and then high (cycle
-  ``R``). Its own ``T`` is 0 in cycle ``R + 16``, with the tiles'.
+  ``R``). Its own ``T`` is 0 in cycle ``R + 16``, with the tiles'. ``T = 0`` falls in the cycle after the 50th rising
+  edge of ``clk_dsp`` that follows the rise of ``rst_dsp_n`` (the 51st where the rise meets an edge).
 - The side is ``ready`` once the tiles are out of reset and ``configured`` is set.
 - A frame is accepted when ``eq_valid`` is 1 in its cycle, the side is ready, ``enable`` (its own copy) is 1, and a
-  class row announced since the last reset or the last rise of ``enable`` has reached its frame. Frames before that frame
-  are ignored, so the first accepted frame is filtered with the restored row and starts from ``Q = 0``.
-- ``dr_valid`` in cycle ``F + 20`` is the acceptance of frame ``F``.
+  class row announced since the last reset or the last rise of ``enable`` has reached its frame. Frames before that
+  frame are ignored, so the first accepted frame is filtered with the restored row. After a reset it starts from
+  ``Q = 0``, and after a rise of ``enable`` ``Q`` and the held raw estimate carry over from the last accepted frame.
+- ``dr_valid`` in cycle ``F + 20`` is the acceptance of frame ``F``. It is 0 while the internal reset of the ``clk_dsp``
+  side is asserted, so it falls as soon as ``rst_dsp_n`` is asserted, without waiting for an edge of ``clk_dsp``. The
+  fall is asynchronous to the derotator's clock, as the assertion of the reset is.
 
 Class announcements
 ~~~~~~~~~~~~~~~~~~~
@@ -413,32 +447,35 @@ Registers and defaults
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The register map is in the interface document. After reset ``enable`` and ``auto`` are 1, the manual class is 0 and the
-exponent is 12. The thresholds are 10 to 22 dB in 2 dB steps and the class rows widen the window as the SNR falls:
+exponent is 12. The thresholds are the values of ``16 R`` at ``Es / N0`` of 10 to 22 dB in 2 dB steps (SNR and class),
+except ``t0``, which is set above 323 so that noise alone stays in class 0. The class rows widen the window as the SNR
+falls:
 
 ===== === ============================ ===================
-class len weights w0 to w4             threshold (dB, 8.4)
+class len weights w0 to w4             threshold (``Es / N0``, 8.4)
 ===== === ============================ ===================
-0     4   63 63 63 63 63               t0 10 dB, 160
-1     4   63 60 56 50 44               t1 12 dB, 254
-2     4   63 56 48 40 32               t2 14 dB, 402
-3     4   63 52 40 30 22               t3 16 dB, 637
-4     3   63 46 32 20 0                t4 18 dB, 1010
-5     3   63 40 24 12 0                t5 20 dB, 1600
-6     2   63 32 14 0 0                 t6 22 dB, 2536
+0     4   63 63 63 63 63               t0 10 dB, 330
+1     4   63 60 56 50 44               t1 12 dB, 381
+2     4   63 56 48 40 32               t2 14 dB, 472
+3     4   63 52 40 30 22               t3 16 dB, 619
+4     3   63 46 32 20 0                t4 18 dB, 865
+5     3   63 40 24 12 0                t5 20 dB, 1291
+6     2   63 32 14 0 0                 t6 22 dB, 2055
 7     1   63 20 0 0 0
 ===== === ============================ ===================
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_dsp_n`` alone: the tiles and the ``clk_dsp`` side restart as above. ``eq_data`` is ignored until the first
-  accepted frame, ``dr_valid`` stays low until 20 cycles after it, and the statistics start a fresh interval. The APB
-  registers keep their values; the ``clk_dsp`` side asks for them again (``need_cfg``) and announces the wanted row
-  before it accepts a frame. Reads of the statistics registers while ``ready`` is 0 end with ``apb_pslverr``.
-- ``presetn`` alone: every register of the APB side, ``cfg_req`` and ``cfg_held`` included, takes its reset value,
-  so the ``clk_dsp`` side may already copy the defaults during the APB reset, and the APB side sends them once more
-  when it leaves reset (``dirty`` is 1 after reset). The datapath keeps running and switches to the default row through an ordinary announcement.
-  ``apb_pready`` is low while the APB side is in reset, so no access completes then.
+- ``rst_dsp_n`` alone: the tiles and the ``clk_dsp`` side restart as above. ``dr_valid`` falls as soon as ``rst_dsp_n``
+  is asserted. ``eq_data`` is ignored until the first accepted frame, ``dr_valid`` stays low until 20 cycles after it,
+  and the statistics start a fresh interval. The APB registers keep their values; the ``clk_dsp`` side asks for them
+  again (``need_cfg``) and announces the wanted row before it accepts a frame. Reads of the statistics registers while
+  ``ready`` is 0 end with ``apb_pslverr``.
+- ``presetn`` alone: every register of the APB side, ``cfg_req`` and ``cfg_held`` included, takes its reset value, so
+  the ``clk_dsp`` side may already copy the defaults during the APB reset, and the APB side sends them once more when it
+  leaves reset (``dirty`` is 1 after reset). The datapath keeps running and switches to the default row through an
+  ordinary announcement. ``apb_pready`` is low while the APB side is in reset, so no access completes then.
 
 Physical plan
 -------------
@@ -578,13 +615,14 @@ far more cells to SLVT than the timing needs.
 Clock in release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
-The clock plan and its budgets are those of release 1.0. Each half of the row has its own root buffer in channel 8,
-so that neither level-1 buffer shares its driver with the other. At SS the east half's tile pins then arrive about
-8 ps before the west half's (3 ps in release 1.0), and the phases at the east end, the block's worst setup paths,
-gain that. The top's clock tree check reads a spread of 12.2 ps over the tile pins, within the 30 ps budget. A common delay at the clock entry, which would bring the block's registers nearer the
-derotator's 595 ps and shorten the phases' hold cells, was tried and is not used (``runs/power_1_2.rst``): with the
-tiles' registers at about 550 ps, the block skew that the top's clock tree check reads rose to 113.6 ps against
-100 ps, since that check takes early and late derates along the whole path from the pin.
+The clock plan and its budgets are those of release 1.0. Each half of the row has its own root buffer in channel 8, so
+that neither level-1 buffer shares its driver with the other. At SS the east half's tile pins then arrive about 8 ps
+before the west half's (3 ps in release 1.0), and the phases at the east end, the block's worst setup paths, gain that.
+The top's clock tree check reads a spread of 12.2 ps over the tile pins, within the 30 ps budget. A common delay at the
+clock entry, which would bring the block's registers nearer the derotator's 595 ps and shorten the phases' hold cells,
+was tried and is not used (``runs/power_1_2.rst``): with the tiles' registers at about 550 ps, the block skew that the
+top's clock tree check reads rose to 113.6 ps against 100 ps, since that check takes early and late derates along the
+whole path from the pin.
 
 The top's control is placed inside the control region, west of channel 0. Without the region, timing-driven
 placement with the new tile's views drew a cone of the announcement logic to the free rows at the east end of the
@@ -594,14 +632,15 @@ Release 1.3 at 888 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 is a speed grade for a 144 GBd derivative: release 1.2's function, power changes, ports, pins, outline
-and latency of 20 cycles, with ``clk_dsp`` at 888 ps (1.126 GHz). The block takes 128 symbols a cycle, 144.1 GBd. The
+and latency of 20 cycles, with ``clk_dsp`` at 888 ps (1.126 GHz), and with the held statistics sample and the
+``dr_valid`` of Reset sequence and acceptance. The block takes 128 symbols a cycle, 144.1 GBd. The
 ``eq_*`` input delay of 330 ps and the ``dr_*`` output delay of 375 ps stay as they are, because they are the
 neighbours' own clock-to-output and wire delays and do not shrink with our period. Release 1.2's layouts timed at 888
 ps (``runs/speed_1_3.rst``) miss by 43 ps inside the tile, by 48 ps in flat timing of the tiles' logic and by 51 ps on
 the phases to ``dr_*``, while every path across a channel keeps over 100 ps. The tile's misses lie in its arithmetic
 (block and sample CORDIC, window pre-adders, sample power and statistics sums), which synthesis and repair at 888 ps
-close within the SLVT share, so release 1.3 takes release 1.2's patched RTL as it is and moves no register. The
-phases' miss comes from their hold cells to the derotator's clock, which the clock entry below removes.
+close within the SLVT share, so release 1.3 moves no register of release 1.2's patched RTL. The phases' miss comes
+from their hold cells to the derotator's clock, which the clock entry below removes.
 
 Tile constraints in release 1.3
 """""""""""""""""""""""""""""""
