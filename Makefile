@@ -248,7 +248,7 @@ CI_TILE_THREADS ?= 6
 ci:
 	$(SIGNOFF) lock
 	$(MAKE) status-cdc
-	$(MAKE) eco-sources lp-sources
+	$(MAKE) eco-sources lp-sources fast-sources
 	$(MAKE) -j2 --output-sync=target ci-top-function ci-tile
 
 ci-top-function:

@@ -101,6 +101,9 @@ set_input_delay 0 [get_ports {rst_dsp_n presetn}]
 
 # rst_dsp_n is an asynchronous input that only the clk_dsp reset synchronizer takes. Its assertion must reach both
 # stages within one clk_dsp period; release is timed by the synchronizer, so hold is not checked.
+# The synchronizer's clear also takes dr_valid low at once, so that the derotator takes no frame from a side in reset.
+# The same bound holds that path to one period less dr_valid's output delay. Timing sees it only with the clear arcs
+# turned on, which the own flat timing does.
 set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
 

@@ -1,21 +1,21 @@
 {
   "top": "cpr_tile",
   "files": [
-    "build/isabela_cpr_lp/src/rtl/cpr_clock_gate.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_sample_cordic.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_sample_power.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_unit_vector.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_block_sum.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_window.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_block_cordic.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_slot_bus.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_tile_timebase.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_accept_pipe.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_announce_rx.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_exchange.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_unwrap.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_tile_stats.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_tile.sv"
+    "build/sources_1.3/rtl/cpr_clock_gate.sv",
+    "build/sources_1.3/rtl/cpr_sample_cordic.sv",
+    "build/sources_1.3/rtl/cpr_sample_power.sv",
+    "build/sources_1.3/rtl/cpr_unit_vector.sv",
+    "build/sources_1.3/rtl/cpr_block_sum.sv",
+    "build/sources_1.3/rtl/cpr_window.sv",
+    "build/sources_1.3/rtl/cpr_block_cordic.sv",
+    "build/sources_1.3/rtl/cpr_slot_bus.sv",
+    "build/sources_1.3/rtl/cpr_tile_timebase.sv",
+    "build/sources_1.3/rtl/cpr_accept_pipe.sv",
+    "build/sources_1.3/rtl/cpr_announce_rx.sv",
+    "build/sources_1.3/rtl/cpr_exchange.sv",
+    "build/sources_1.3/rtl/cpr_unwrap.sv",
+    "build/sources_1.3/rtl/cpr_tile_stats.sv",
+    "build/sources_1.3/rtl/cpr_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,11 +33,11 @@
   "bench": {
     "top": "cpr_tile_tb",
     "files": [
-      "build/isabela_cpr_lp/src/model/cpr_model_pkg.sv",
-      "build/isabela_cpr_lp/src/model/cpr_tile_model.sv",
-      "build/isabela_cpr_lp/src/model/cpr_control_model.sv",
-      "build/isabela_cpr_lp/src/model/isabela_cpr_model.sv",
-      "build/isabela_cpr_lp/src/tb/cpr_tile_tb.sv"
+      "build/sources_1.3/model/cpr_model_pkg.sv",
+      "build/sources_1.3/model/cpr_tile_model.sv",
+      "build/sources_1.3/model/cpr_control_model.sv",
+      "build/sources_1.3/model/isabela_cpr_model.sv",
+      "build/sources_1.3/tb/cpr_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -59,7 +59,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/isabela_cpr_lp/src/model/cpr_tile_model.sv",
+  "model": "build/sources_1.3/model/cpr_tile_model.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

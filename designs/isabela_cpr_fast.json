@@ -1,33 +1,33 @@
 {
   "top": "isabela_cpr",
   "files": [
-    "build/isabela_cpr_lp/src/rtl/cpr_clock_gate.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_sample_cordic.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_sample_power.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_unit_vector.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_block_sum.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_window.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_block_cordic.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_slot_bus.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_tile_timebase.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_accept_pipe.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_announce_rx.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_exchange.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_unwrap.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_tile_stats.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_tile.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_sync.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_reset_sync.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_apb_regs.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_config_cdc.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_status_cdc.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_reset_sequencer.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_acceptance.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_announce.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_statistics.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_snr.sv",
-    "build/isabela_cpr_lp/src/rtl/cpr_control.sv",
-    "build/isabela_cpr_lp/src/rtl/isabela_cpr.sv"
+    "build/sources_1.3/rtl/cpr_clock_gate.sv",
+    "build/sources_1.3/rtl/cpr_sample_cordic.sv",
+    "build/sources_1.3/rtl/cpr_sample_power.sv",
+    "build/sources_1.3/rtl/cpr_unit_vector.sv",
+    "build/sources_1.3/rtl/cpr_block_sum.sv",
+    "build/sources_1.3/rtl/cpr_window.sv",
+    "build/sources_1.3/rtl/cpr_block_cordic.sv",
+    "build/sources_1.3/rtl/cpr_slot_bus.sv",
+    "build/sources_1.3/rtl/cpr_tile_timebase.sv",
+    "build/sources_1.3/rtl/cpr_accept_pipe.sv",
+    "build/sources_1.3/rtl/cpr_announce_rx.sv",
+    "build/sources_1.3/rtl/cpr_exchange.sv",
+    "build/sources_1.3/rtl/cpr_unwrap.sv",
+    "build/sources_1.3/rtl/cpr_tile_stats.sv",
+    "build/sources_1.3/rtl/cpr_tile.sv",
+    "build/sources_1.3/rtl/cpr_sync.sv",
+    "build/sources_1.3/rtl/cpr_reset_sync.sv",
+    "build/sources_1.3/rtl/cpr_apb_regs.sv",
+    "build/sources_1.3/rtl/cpr_config_cdc.sv",
+    "build/sources_1.3/rtl/cpr_status_cdc.sv",
+    "build/sources_1.3/rtl/cpr_reset_sequencer.sv",
+    "build/sources_1.3/rtl/cpr_acceptance.sv",
+    "build/sources_1.3/rtl/cpr_announce.sv",
+    "build/sources_1.3/rtl/cpr_statistics.sv",
+    "build/sources_1.3/rtl/cpr_snr.sv",
+    "build/sources_1.3/rtl/cpr_control.sv",
+    "build/sources_1.3/rtl/isabela_cpr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,11 +57,11 @@
   "bench": {
     "top": "isabela_cpr_tb",
     "files": [
-      "build/isabela_cpr_lp/src/model/cpr_model_pkg.sv",
-      "build/isabela_cpr_lp/src/model/cpr_tile_model.sv",
-      "build/isabela_cpr_lp/src/model/cpr_control_model.sv",
-      "build/isabela_cpr_lp/src/model/isabela_cpr_model.sv",
-      "build/isabela_cpr_lp/src/tb/isabela_cpr_tb.sv"
+      "build/sources_1.3/model/cpr_model_pkg.sv",
+      "build/sources_1.3/model/cpr_tile_model.sv",
+      "build/sources_1.3/model/cpr_control_model.sv",
+      "build/sources_1.3/model/isabela_cpr_model.sv",
+      "build/sources_1.3/tb/isabela_cpr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -83,7 +83,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/isabela_cpr_lp/src/model/isabela_cpr_model.sv",
+  "model": "build/sources_1.3/model/isabela_cpr_model.sv",
   "macros": [
     "cpr_tile"
   ],

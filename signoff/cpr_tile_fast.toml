@@ -182,15 +182,12 @@ text = ["6'd2 : quarter_wave", "6'd4 : quarter_wave", "6'd7 : quarter_wave", "6'
 reason = "the seven-step sample CORDIC gives only 44 of the 64 table indices for any of the 65,536 samples (enumerated from the specification's algorithm), so these 20 entries of the quarter-wave table are never addressed"
 
 # MUTANTS
-# The mutants of release 1.2 are drawn in the modules that its power patch changes: the sample CORDIC, the unit
-# vector, the block sum, the acceptance pipe, the unwrap, the tile statistics and the tile that joins them. Every
-# other module is as released, and the release's own run drew its mutants over all of them.
+# The mutants of release 1.3 are drawn in the modules that the power patch of release 1.2 and the fixes change: the
+# sample CORDIC, the unit vector, the block sum, the acceptance pipe, the unwrap, the sample power, the tile
+# statistics and the tile that joins them. Every other module is as released, and release 1.0's own run drew its
+# mutants over all of them.
 [[mutants.keep]]
 module = "cpr_clock_gate"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cpr_sample_power"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]

@@ -1,10 +1,20 @@
-.PHONY: fast-tile fast-tile-place fast-tile-cts fast-top fast-top-place fast-top-cts fast-views fast-checks \
-  fast-equivalence fast-pictures
+.PHONY: fast-sources fast-tile fast-tile-place fast-tile-cts fast-top fast-top-place fast-top-cts fast-views \
+  fast-checks fast-equivalence fast-pictures
 
 # RELEASE 1.3 SOURCES
-# Release 1.3 is release 1.2's RTL at the period of 888 ps, so it takes release 1.2's patched sources.
-FAST_TILE_FILES = $(LP_TILE_FILES)
-FAST_FILES = $(LP_FILES)
+# Release 1.3 is release 1.2's RTL, model and bench with the fixes of eco/ applied after release 1.2's patches: the
+# held statistics sample with its thresholds, and dr_valid cleared in reset.
+FAST_SRC := build/sources_1.3
+FAST_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/fixes_*.patch))
+FAST_TILE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cpr_tile_fast.json"))["files"]))' \
+  2>/dev/null)
+FAST_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/isabela_cpr_fast.json"))["files"]))' \
+  2>/dev/null)
+
+fast-sources: $(FAST_SRC)/applied
+
+$(FAST_SRC)/applied: $(FAST_PATCHES) designs/cpr_tile_fast.json designs/isabela_cpr_fast.json FORCE
+	$(call patched_copy,$(FAST_SRC),$(FAST_PATCHES),$(FAST_FILES) $(FAST_TILE_FILES))
 
 # TILE
 # The tile of release 1.3 is synthesized and laid out from its own constraints, inside the released outline.
@@ -13,13 +23,13 @@ FAST_TILE_SDC := constraints/cpr_tile_fast.func.sdc
 FAST_TILE_MAKE = FLOW_RELEASE=1.3 $(MAKE) --no-print-directory TILE=$(FAST_TILE) TILE_FILES='$(FAST_TILE_FILES)' \
   TILE_SDC=$(FAST_TILE_SDC)
 
-fast-tile: lp-sources
+fast-tile: fast-sources
 	$(FAST_TILE_MAKE) tile-final tile-views tile-equivalence
 
-fast-tile-place: lp-sources
+fast-tile-place: fast-sources
 	$(FAST_TILE_MAKE) tile-place
 
-fast-tile-cts: lp-sources
+fast-tile-cts: fast-sources
 	$(FAST_TILE_MAKE) tile-cts
 
 # TOP
@@ -55,13 +65,13 @@ FAST_CHECK_SETTINGS = CHECKS=$(FAST_CHECKS) CHECK_DESIGN=designs/isabela_cpr_fas
   CHECK_FUNC_SDC=constraints/isabela_cpr_fast.func.sdc CHECK_TILE_NETLIST=$(FAST_TILE)/final.v \
   CHECK_TOP_NETLIST=$(FAST)/final.v CHECK_TILE_DEF=$(FAST_TILE)/5_place.def CHECK_TOP_DEF=$(FAST)/final.def \
   CHECK_TOP_PLACED_DEF=$(FAST)/5_place.def CHECK_TILE_LEF=$(FAST_TILE_LEF) CHECK_TOP_SPEF=$(FAST)/final.spef \
-  CHECK_TILE_VIEWS=$(FAST_TILE)/views
+  CHECK_TILE_VIEWS=$(FAST_TILE)/views CHECK_RESET_OUTPUT=dr_valid
 
 fast-equivalence: fast-top
 	$(MAKE) --no-print-directory ECO_EQUIVALENCE=$(FAST)/equivalence/rtl ECO_EQUIVALENCE_NETLIST=$(FAST)/synth/isabela_cpr.v \
 	  ECO_EQUIVALENCE_STAGES=$(FAST)/synth/stages ECO_FILES='$(FAST_FILES)' eco-equivalence-run
 
-fast-checks: lp-sources
+fast-checks: fast-sources lp-sources
 	status=0; \
 	$(MAKE) lp-sample-sweep || status=1; \
 	$(MAKE) fast-equivalence || status=1; \

@@ -13,14 +13,20 @@ LP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 
 lp-sources: $(LP_SRC)/applied
 
-$(LP_SRC)/applied: $(LP_PATCHES) designs/cpr_tile_lp.json designs/isabela_cpr_lp.json FORCE
-	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
-	cp -r rtl model tb $(LP_SRC)/
-	for patch in $(LP_PATCHES); do \
-	  patch -d $(LP_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+# $(call patched_copy,FOLDER,PATCHES,FILES) copies the frozen sources to FOLDER, applies PATCHES in order and checks
+# that every one of FILES is there.
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl model tb $(1)/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
-	for file in $(LP_FILES) $(LP_TILE_FILES); do test -f $$file || { echo "missing after the patches: $$file"; exit 1; }; done
-	cd $(LP_SRC) && find rtl model tb -type f | sort | xargs sha1sum > applied
+	for file in $(3); do test -f $$file || { echo "missing after the patches: $$file"; exit 1; }; done
+	cd $(1) && find rtl model tb -type f | sort | xargs sha1sum > applied
+endef
+
+$(LP_SRC)/applied: $(LP_PATCHES) designs/cpr_tile_lp.json designs/isabela_cpr_lp.json FORCE
+	$(call patched_copy,$(LP_SRC),$(LP_PATCHES),$(LP_FILES) $(LP_TILE_FILES))
 
 # TILE
 # The tile of release 1.2 runs the tile's flow and settings from its patched RTL in a folder of its own, inside the

@@ -65,7 +65,7 @@ check-vt-mix:
 # FLAT TIMING
 # One session for each mode and corner, one after the other, since each holds the whole block. Every run is made
 # and shown; the target fails if any does. The constraints take the derotator's latency at the corner that
-# FLOW_CORNERS names.
+# FLOW_CORNERS names. CHECK_RESET_OUTPUT names an output that rst_dsp_n clears, whose path is then timed too.
 check-flat-timing: THREADS = $(CHECK_THREADS)
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing; failed=0; \
@@ -77,7 +77,7 @@ check-flat-timing:
 	      TIMING_ENDPOINTS=$(CHECKS)/flat_timing/$${mode}_$${corner}_ends.tsv TIMING_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)' \
 	      TIMING_SPEF=$(call check_top_spef,$$corner) TIMING_BLOCK=cpr_tile \
 	      TIMING_PATHS=$(CHECKS)/flat_timing/$${mode}_$${corner}_paths.rpt \
-	      TIMING_BLOCK_SPEF=$(call check_tile_spef,$$corner) \
+	      TIMING_BLOCK_SPEF=$(call check_tile_spef,$$corner) $(if $(CHECK_RESET_OUTPUT),TIMING_RESET_OUTPUT=$(CHECK_RESET_OUTPUT)) \
 	      $(call place_and_route,signoff/scripts/flat_timing.tcl,$$log) ) > /dev/null || failed=1; \
 	    grep -E '^(flat_timing|  )' $$log || { echo "flat_timing: FAIL: no result in $$log"; failed=1; }; \
 	  done; \

@@ -174,6 +174,25 @@ if {$flat(mode) eq "func"} {
   }
 }
 
+# RESET TO DR_VALID
+# Where dr_valid is cleared in reset (TIMING_RESET_OUTPUT), rst_dsp_n reaches it through the clear of the reset
+# synchronizer, an arc that timing leaves out by default. It is turned on for this path alone, which the bound on
+# rst_dsp_n holds to one period less the output delay.
+if {$flat(mode) eq "func" && $flat(corner) eq "SS" && [info exists ::env(TIMING_RESET_OUTPUT)]} {
+  set sta_preset_clear_arcs_enabled 1
+  set path [find_timing_paths -path_delay max -from [get_ports rst_dsp_n] -to [get_ports $::env(TIMING_RESET_OUTPUT)]]
+  if {![llength $path]} {
+    fail "no path from rst_dsp_n to $::env(TIMING_RESET_OUTPUT)"
+  }
+  set slack [get_property [lindex $path 0] slack]
+  puts [format "flat_timing: %-5s %-6s %s  %-8s worst slack %9.2f ps" $flat(mode) setup $flat(corner) \
+    "rst_dsp_n to $::env(TIMING_RESET_OUTPUT)" $slack]
+  if {$slack < 0} {
+    lappend flat(faults) "rst_dsp_n to $::env(TIMING_RESET_OUTPUT) slack $slack ps"
+  }
+  set sta_preset_clear_arcs_enabled 0
+}
+
 # PATHS
 # The worst paths of the checked sides go to a report of their own, clock paths expanded, for the run records.
 if {[info exists ::env(TIMING_PATHS)]} {
