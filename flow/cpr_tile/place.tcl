@@ -26,6 +26,38 @@ set launch_inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
 set launch_delay [[ord::get_db] findMaster HB2xp67_ASAP7_75t_SL]
 set branch_buffer BUFx2_ASAP7_75t_L
 set launch_inset [expr {round(1.5 * $dbu)}]
+
+# Timing-driven placement can leave a buffer between the inverter and the port's own buffer. It is taken out first,
+# so that every launch has the same three stages.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set between {}
+foreach port [get_ports {dq_eb_out* dq_wb_out* vb_out*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set buffers {}
+  while {[set driver [net_driver $net]] ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || ![string match INV* [[$driver getMaster] getName]]} continue
+  set flop [net_driver [[$driver findITerm A] getNet]]
+  if {$flop eq "" || ![string match SDFH* [[$flop getMaster] getName]]} continue
+  foreach buffer [lrange $buffers 1 end] {
+    lappend between [sta::find_instance [$buffer getName]]
+  }
+}
+if {[llength $between]} {
+  remove_buffers $between
+}
+puts "Slot bus launch: [llength $between] buffers taken out between inverter and port buffer"
+
 set launched 0
 foreach port [get_ports {dq_eb_out* dq_wb_out* vb_out*}] {
   set bterm [$block findBTerm [get_full_name $port]]

@@ -64,12 +64,15 @@ if {$release in {1.2 1.3}} {
 # estimated wires and that keep 20 ps on the extracted ones, against a tile goal of 17.5 mW that leaves 4% for the
 # speed. Repair at 888 ps takes about a third of the cells to SLVT ahead of the recovery, so the stages before it may
 # reach 40%. On the extracted wires setup is repaired to 5 ps rather than 0, since flat timing reads paths inside the
-# tile a few ps worse than the tile's own sign-off.
+# tile a few ps worse than the tile's own sign-off. The hold trim also takes the hold cells in front of an output's
+# own buffer, where hold repair pads register-to-output paths past their setup.
 set extracted_setup_margin 0
 set slvt_interim_limit 0.32
+set trim_port_buffers 0
 if {$release eq "1.3"} {
   set extracted_setup_margin 5
   set slvt_interim_limit 0.40
+  set trim_port_buffers 1
 }
 
 # ROUTING
