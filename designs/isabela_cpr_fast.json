@@ -79,7 +79,7 @@
       "+test=hyst_dither,hyst_order,hyst_limits +seed=9",
       "+test=hyst_change,hyst_manual,hyst_sparse +seed=13",
       "+test=hyst_reset_dsp,hyst_reset_apb +seed=15",
-      "+test=engine_start,increment_sum +seed=17"
+      "+test=engine_start,increment_sum,reset_edge,snr_turned,snr_spin +seed=17"
     ]
   },
   "spec": "doc/plan.rst",
