@@ -14,19 +14,19 @@ cpr_tile,synth_cells,25481
 cpr_tile,timed_endpoints,14628
 cpr_tile,wire_length_um,115542
 cpr_tile_fast,bench_cycles,2569
-cpr_tile_fast,cell_area_um2,4351.88
+cpr_tile_fast,cell_area_um2,4362.7
 cpr_tile_fast,core_area_um2,6219.22
 cpr_tile_fast,die_area_um2,6617.31
 cpr_tile_fast,excepted_endpoints,390
 cpr_tile_fast,exceptions,14
-cpr_tile_fast,hold_slack_ns,0.006871
-cpr_tile_fast,max_delays_ns,11.8261
+cpr_tile_fast,hold_slack_ns,0.007833
+cpr_tile_fast,max_delays_ns,11.8172
 cpr_tile_fast,period_ns,0.888
-cpr_tile_fast,power_mw,17.3377
-cpr_tile_fast,setup_slack_ns,0.000352
-cpr_tile_fast,synth_cells,28586
-cpr_tile_fast,timed_endpoints,14960
-cpr_tile_fast,wire_length_um,125331
+cpr_tile_fast,power_mw,17.3006
+cpr_tile_fast,setup_slack_ns,0.000368
+cpr_tile_fast,synth_cells,28793
+cpr_tile_fast,timed_endpoints,14962
+cpr_tile_fast,wire_length_um,123054
 cpr_tile_lp,bench_cycles,2565
 cpr_tile_lp,cell_area_um2,4181.41
 cpr_tile_lp,core_area_um2,6219.22
@@ -83,15 +83,15 @@ isabela_cpr_fast,core_area_um2,137277
 isabela_cpr_fast,die_area_um2,142058
 isabela_cpr_fast,excepted_endpoints,2144
 isabela_cpr_fast,exceptions,22
-isabela_cpr_fast,hold_slack_ns,0.013608
+isabela_cpr_fast,hold_slack_ns,0.01113
 isabela_cpr_fast,max_delays_ns,5.888
 isabela_cpr_fast,period_ns,0.888
-isabela_cpr_fast,power_mw,281.595
-isabela_cpr_fast,setup_slack_ns,0.091502
-isabela_cpr_fast,synth_cells,8768
+isabela_cpr_fast,power_mw,281.104
+isabela_cpr_fast,setup_slack_ns,0.076726
+isabela_cpr_fast,synth_cells,8848
 isabela_cpr_fast,throughput_gbd,144.144
 isabela_cpr_fast,timed_endpoints,29264
-isabela_cpr_fast,wire_length_um,188375
+isabela_cpr_fast,wire_length_um,192419
 isabela_cpr_lp,bench_cycles,2999
 isabela_cpr_lp,bench_latency_cycles,20
 isabela_cpr_lp,bench_symbols_per_cycle,128
