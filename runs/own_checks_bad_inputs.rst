@@ -179,6 +179,12 @@ Results
      - clock drivers without parasitics
      - 35 clock drivers lack parasitics (clock_balance_1/Y, clock_control/Y, clock_control_tap/Y, ...)
      - pass
+   * - flat timing
+     - ``bad-flat-timing-reset-output``: release 1.0's top, whose ``rst_dsp_n`` does not clear ``dr_valid``, judged
+       with ``TIMING_RESET_OUTPUT=dr_valid`` (layouts of commit 37716a1)
+     - no path from ``rst_dsp_n`` to ``dr_valid``
+     - no path from rst_dsp_n to dr_valid
+     - pass
    * - pin alignment
      - ``bad-pin-alignment-pin``: ``eb_t0_out[5]`` one M4 track higher in the tile abstract
      - pins of a tile-to-tile net at two heights

@@ -14,7 +14,7 @@ BAD_SIMULATION := bad-scan-tile bad-scan-top bad-reset-x-control bad-reset-x-rin
   bad-reset-x-release
 BAD_NETLIST := bad-vt-mix-tile bad-vt-mix-top
 BAD_TIMING := bad-flat-timing-setup bad-flat-timing-hold bad-flat-timing-insertion bad-flat-timing-skew \
-  bad-flat-timing-spef-cut bad-flat-timing-clock-spef
+  bad-flat-timing-spef-cut bad-flat-timing-clock-spef bad-flat-timing-reset-output
 BAD_LAYOUT := bad-pin-alignment-pin bad-pin-alignment-route bad-channel-cells-logic bad-channel-cells-buffer \
   bad-clock-tree-pin bad-clock-tree-spread bad-clock-tree-insertion bad-clock-tree-skew bad-clock-tree-tile-skew
 BAD_EQUIVALENCE := bad-equivalence-eco
@@ -231,6 +231,12 @@ bad-flat-timing-clock-spef:
 	  $(TOP)/final.spef > $(BAD)/$@/final.spef
 	@$(call expect_failure,[0-9]+ clock drivers lack parasitics,\
 	  $(call bad_flat_timing,func,SS,constraints/isabela_cpr.func.sdc))
+
+# Release 1.0's top, whose dr_valid rst_dsp_n does not clear, judged as a top whose dr_valid it clears.
+bad-flat-timing-reset-output:
+	mkdir -p $(BAD)/$@
+	@$(call expect_failure,no path from rst_dsp_n to dr_valid,\
+	  TIMING_RESET_OUTPUT=dr_valid $(call bad_flat_timing,func,SS,constraints/isabela_cpr.func.sdc))
 
 # TOP LAYOUT CHECKS
 # $(call bad_layout_check,CHECK,DEF[,LEFS[,TILE_LIB]]) runs a check of top-checks as that target does.
