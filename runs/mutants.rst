@@ -106,3 +106,10 @@ mid-traffic, and checks at every edge that the acknowledge changes only with a c
 request, that ``sts_held`` stays still from a request until its acknowledge returns, that every status value was a
 live value, and that the status follows the live value within 1 us. It passes on the RTL (and at seeds 2 to 9) and
 fails with both patches, with 549 and 3,782 errors.
+
+With the fixes of release 1.3 (``runs/release_1_3_fixes.rst``) the tile's mutants are drawn in the sample power too.
+In the release run of commit 37716a1 the tile's run caught 29 of 30 and 19 of 20, with the same two survivors (the
+gate of step 3 of a sample CORDIC and the middle-ring test of step 2), and the top's run 28 of 30 and 17 of 20, with
+the same five survivors as the first release run: the acknowledge's hold value stuck at 1, ``accept_15`` in
+``u_tile_05``, the middle-ring test twice and the tile reset in the active-row gate of ``u_tile_14``. None of the
+drawn mutants lay in the lines that the fixes change.

@@ -44,6 +44,12 @@ tile  5c59272   1.3 record, PASS     +0.35        0          +6.9         0     
 top   5c59272   1.3 record, PASS     +91.5        0          +13.6        0          0        17,371    2,227
 tile  d454c66   1.3 release, PASS    +0.35        0          +6.9         0          0        33,690    4,352
 top   d454c66   1.3 release, PASS    +91.5        0          +13.6        0          0        17,371    2,227
+tile  trial     1.3 fixes, FAIL      -1.19        -1.35      +7.8         0          not run  n/a       n/a
+tile  trial     1.3 fixes, FAIL      -0.29        -0.29      +7.8         0          not run  n/a       n/a
+tile  1e4a455   1.3 fixes, record    +0.37        0          +7.8         0          0        33,648    4,363
+top   1e4a455   1.3 fixes, trial     +76.7        0          +11.1        0          not run  17,911    2,252
+tile  37716a1   1.3 fixes release    +0.37        0          +7.8         0          0        33,648    4,363
+top   37716a1   1.3 fixes release    +76.7        0          +11.1        0          0        17,911    2,252
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
@@ -76,6 +82,9 @@ Records
 - ``release_1_3.rst``: the release run of release 1.3 with SIGNOFF PASS at both levels, the own checks on its
   layouts, the rebuild of releases 1.0 to 1.2 with byte-identical final DEFs, and the DRC windows judged over several
   draws.
+- ``release_1_3_fixes.rst``: the two faults at the ports that release 1.3 mends (``dr_valid`` after ``rst_dsp_n``
+  falls, and an automatic class that followed the carrier phase), the tests that show them, the new layouts and the
+  release run with SIGNOFF PASS at both levels.
 
 The top row's slack is the top's own registers and ports against the tile's Liberty views; paths inside the tiles are
 in the tile rows. ``runs/signoff.csv`` holds the figures that the sign-off command recorded for both levels of release 1.0 in the third
