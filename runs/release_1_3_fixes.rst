@@ -112,88 +112,91 @@ constraints bound it by ``rst_dsp_n``'s maximum delay of one period, less the ou
 Release run
 -----------
 
-We ran ``make signoff`` from a clean clone of commit 37716a1 with ``build/`` empty, 8 threads for the flow and 12 for
-the sign-off runs, with the continuous integration beside it at a lower priority. It took 58 minutes and gave SIGNOFF
-PASS at both levels under the release bars, and every own check passed. The clone lay outside the project's folder,
-where the lock check finds no locked copies, so it reported N/A (its line is left out below); ``signoff lock`` passed
-in the working tree of the same commit. The release run built final DEFs byte for byte those of the trial layouts
-above (``sha1sum``: tile 1c29d332..., top 208d326d...).
+We ran ``make signoff`` from a clean clone of commit 875beb6, beside the project's folder, with ``build/`` empty, 8
+threads for the flow and 12 for the sign-off runs, with DRC draws of other seeds beside it. It took 71 minutes and
+gave SIGNOFF PASS at both levels under the release bars, and every own check passed. Every figure of release 1.3 in
+the README comes from this run. A first release run, of commit 37716a1, ran in a clone outside the project's folder,
+where the lock check finds no locked copies and reported N/A, and otherwise gave the same verdicts and figures in 58
+minutes. Commit 875beb6 changes nothing that ``make signoff`` builds or checks. Both runs built final DEFs byte for
+byte those of the trial layouts above (``sha1sum``: tile 1c29d332..., top 208d326d...).
 
 Tile::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
     N/A   macros       the layout holds no macro
-    PASS  placement    4 of 4 items passed, 17 s
-    PASS  size         2 of 2 items passed, 29 s
-    PASS  grid         7 of 7 items passed, 30 s
-    PASS  structure    7 of 7 items passed, 31 s
-    PASS  crossings    2 of 2 items passed, 58 s
-    PASS  equiv        5 of 5 items passed, 60 s
-    PASS  design       14 of 14 items passed, 60 s
-    PASS  parasitics   3 of 3 items passed, 78 s
-    PASS  electrical   13 of 13 items passed, 79 s
-    PASS  slack        30 of 30 items passed, 80 s
-    PASS  corners      11 of 11 items passed, 82 s
-    PASS  bench        15 of 15 items passed, 86 s
-    PASS  coverage     23 of 23 items passed, 94 s
-    PASS  lvs          7 of 7 items passed, 110 s
-    PASS  routing      6 of 6 items passed, 112 s
-    PASS  power        3 of 3 items passed, 234 s
-    PASS  ir           2 of 2 items passed, 275 s
-    PASS  gatesim      24 of 24 items passed, 277 s
-    PASS  clocks       10 of 10 items passed, 289 s
-    PASS  constrained  19 of 19 items passed, 289 s
-    PASS  exceptions   3 of 3 items passed, 290 s
-    PASS  sdc          20 of 20 items passed, 291 s
-    PASS  mutants      9 of 9 items passed, 296 s
-    PASS  drc          3 of 3 items passed, 311 s
-    PASS  rtl          6 of 6 items passed, 415 s
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 33 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  design       14 of 14 items passed, 71 s
+    PASS  crossings    2 of 2 items passed, 73 s
+    PASS  equiv        5 of 5 items passed, 78 s
+    PASS  bench        15 of 15 items passed, 94 s
+    PASS  parasitics   3 of 3 items passed, 103 s
+    PASS  electrical   13 of 13 items passed, 104 s
+    PASS  slack        30 of 30 items passed, 106 s
+    PASS  corners      11 of 11 items passed, 108 s
+    PASS  coverage     23 of 23 items passed, 118 s
+    PASS  lvs          7 of 7 items passed, 139 s
+    PASS  routing      6 of 6 items passed, 316 s
+    PASS  power        3 of 3 items passed, 379 s
+    PASS  rtl          6 of 6 items passed, 382 s
+    PASS  gatesim      24 of 24 items passed, 398 s
+    PASS  mutants      9 of 9 items passed, 402 s
+    PASS  exceptions   3 of 3 items passed, 408 s
+    PASS  clocks       10 of 10 items passed, 409 s
+    PASS  constrained  19 of 19 items passed, 409 s
+    PASS  sdc          20 of 20 items passed, 411 s
+    PASS  ir           2 of 2 items passed, 418 s
+    PASS  drc          3 of 3 items passed, 424 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       16 of 16 items passed, 0 s
     figures: bench_cycles=2569 synth_cells=28793 die_area_um2=6617.3 core_area_um2=6219.2 cell_area_um2=4362.7 wire_length_um=1.2305e+05 power_mw=17.301 period_ns=0.888 setup_slack_ns=0.000368 hold_slack_ns=0.007833 timed_endpoints=14962 exceptions=14 excepted_endpoints=390 max_delays_ns=11.817
-    SIGNOFF PASS cpr_tile_fast: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cpr_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Top::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 31 s
-    PASS  structure    7 of 7 items passed, 34 s
-    PASS  equiv        6 of 6 items passed, 44 s
-    PASS  design       14 of 14 items passed, 45 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 38 s
     N/A   antenna      the kit has no antenna rules
-    PASS  rtl          7 of 7 items passed, 163 s
-    PASS  placement    4 of 4 items passed, 240 s
-    PASS  crossings    6 of 6 items passed, 242 s
-    PASS  parasitics   3 of 3 items passed, 264 s
-    PASS  electrical   13 of 13 items passed, 268 s
-    PASS  slack        42 of 42 items passed, 269 s
-    PASS  corners      11 of 11 items passed, 269 s
-    PASS  bench        16 of 16 items passed, 294 s
-    PASS  coverage     3 of 3 items passed, 330 s
-    PASS  power        4 of 4 items passed, 367 s
-    PASS  gatesim      24 of 24 items passed, 435 s
-    PASS  grid         7 of 7 items passed, 474 s
-    PASS  macros       7 of 7 items passed, 504 s
-    PASS  lvs          7 of 7 items passed, 522 s
-    PASS  ir           2 of 2 items passed, 674 s
-    PASS  routing      6 of 6 items passed, 734 s
-    PASS  clocks       16 of 16 items passed, 1149 s
-    PASS  exceptions   3 of 3 items passed, 1149 s
-    PASS  constrained  19 of 19 items passed, 1150 s
-    PASS  sdc          21 of 21 items passed, 1153 s
-    PASS  drc          3 of 3 items passed, 1793 s
-    PASS  mutants      2 of 2 items passed, 2158 s
+    PASS  placement    4 of 4 items passed, 228 s
+    PASS  rtl          7 of 7 items passed, 231 s
+    PASS  crossings    6 of 6 items passed, 233 s
+    PASS  coverage     3 of 3 items passed, 331 s
+    PASS  parasitics   3 of 3 items passed, 336 s
+    PASS  electrical   13 of 13 items passed, 336 s
+    PASS  slack        42 of 42 items passed, 337 s
+    PASS  corners      11 of 11 items passed, 337 s
+    PASS  bench        16 of 16 items passed, 343 s
+    PASS  grid         7 of 7 items passed, 390 s
+    PASS  gatesim      24 of 24 items passed, 464 s
+    PASS  lvs          7 of 7 items passed, 506 s
+    PASS  macros       7 of 7 items passed, 556 s
+    PASS  power        4 of 4 items passed, 599 s
+    PASS  routing      6 of 6 items passed, 848 s
+    PASS  ir           2 of 2 items passed, 948 s
+    PASS  clocks       16 of 16 items passed, 1581 s
+    PASS  exceptions   3 of 3 items passed, 1581 s
+    PASS  constrained  19 of 19 items passed, 1582 s
+    PASS  sdc          21 of 21 items passed, 1587 s
+    PASS  drc          3 of 3 items passed, 2365 s
+    PASS  mutants      2 of 2 items passed, 2837 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        5 of 5 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       19 of 19 items passed, 0 s
     figures: bench_symbols_per_cycle=128 bench_latency_cycles=20 bench_cycles=3019 synth_cells=8848 die_area_um2=1.4206e+05 core_area_um2=1.3728e+05 cell_area_um2=2251.7 wire_length_um=1.9242e+05 power_mw=281.1 period_ns=0.888 setup_slack_ns=0.076726 hold_slack_ns=0.01113 timed_endpoints=29264 exceptions=22 excepted_endpoints=2144 max_delays_ns=5.888 throughput_gbd=144.14
-    SIGNOFF PASS isabela_cpr_fast: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS isabela_cpr_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's mutants left the two survivors of release 1.2's run, and the top's the five of release 1.3's first run
 (``runs/mutants.rst``). The top's rtl check rests the same 3 of its 20,549 compare points on random cycles as before.
@@ -230,7 +233,7 @@ Own checks::
     SWEEP PASS
     cpr_tile at SS on its own constraints: setup slack -2.8 ps, hold slack 31.6 ps
     check-views: passed
-    block_power: PASS: block 323.089 mW at TT, 171 s
+    block_power: PASS: block 323.089 mW at TT, 203 s
 
 The three equivalence proofs (the tile's synthesized netlist against its RTL, its final netlist against the
 synthesized one, and the top's synthesized netlist against its patched RTL with the tiles as boxes) each ended
@@ -262,11 +265,33 @@ earliest register of ``u_tile_15``, whose tree the new tile's layout changed; it
 fell to +2.53 ps on the control's scan input of chain 8 into a register of the SNR engine, a path that the functional
 constraints time with the input's minimum delay of 0.
 
+DRC windows
+-----------
+
+The deck judges a sample of 10 um windows in a run. Draws with other seeds ran on the GDS files of the working tree,
+whose final DEFs equal the release run's, each with ``--only drc`` and its own ``--out``, on four threads (the tile's
+on two) beside the release run. Windows were told apart as before (``flow/common/drc_windows.py``):
+
+===================== ======== ============ ========== ============= ====================
+layout                draw     windows      new        markers       stock markers
+===================== ======== ============ ========== ============= ====================
+``cpr_tile_fast``     release  36 of 70     36         0             17,121
+``cpr_tile_fast``     seed 1   36 of 70     19         0             16,889
+``cpr_tile_fast``     seed 2   36 of 70     10         0             15,758
+``cpr_tile_fast``     seed 3   36 of 70     4          0             16,315
+``cpr_tile_fast``     seed 4   36 of 70     1          0             16,560
+``isabela_cpr_fast``  release  291 of 1,455 291        0             590,917
+``isabela_cpr_fast``  seed 1   291 of 1,455 185        0             586,910
+``isabela_cpr_fast``  seed 2   291 of 1,455 130        0             594,354
+===================== ======== ============ ========== ============= ====================
+
+The five draws of the tile judged all of its 70 windows, and the three of the top 606 of its 1,455 (41.6%), all
+without a marker in a rule that stock blocks keep.
+
 Not run
 -------
 
 ``make signoff-1.2`` and ``make signoff-1.1`` were not run again: releases 1.0 to 1.2 are no longer offered, and
 their layouts are those of their own release runs (release 1.2's tile rebuilt byte for byte after the flow changes).
-The DRC deck judged its own sample of windows of the new layouts in the release run; DRC draws with other seeds are
-listed below as far as they ran. The top bench's seed sweep (``make bench-seeds``) runs release 1.2's bench and was
+The top bench's seed sweep (``make bench-seeds``) runs release 1.2's bench and was
 not run for release 1.3; the 40-seed runs above were made on the bench's own build.

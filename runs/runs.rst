@@ -50,6 +50,8 @@ tile  1e4a455   1.3 fixes, record    +0.37        0          +7.8         0     
 top   1e4a455   1.3 fixes, trial     +76.7        0          +11.1        0          not run  17,911    2,252
 tile  37716a1   1.3 fixes release    +0.37        0          +7.8         0          0        33,648    4,363
 top   37716a1   1.3 fixes release    +76.7        0          +11.1        0          0        17,911    2,252
+tile  875beb6   1.3 fixes release    +0.37        0          +7.8         0          0        33,648    4,363
+top   875beb6   1.3 fixes release    +76.7        0          +11.1        0          0        17,911    2,252
 ===== ========= ==================== ============ ========== ============ ========== ======== ========= ==========
 
 Records
