@@ -270,7 +270,7 @@ DRC windows
 
 The deck judges a sample of 10 um windows in a run. Draws with other seeds ran on the GDS files of the working tree,
 whose final DEFs equal the release run's, each with ``--only drc`` and its own ``--out``, on four threads (the tile's
-on two) beside the release run. Windows were told apart as before (``flow/common/drc_windows.py``):
+on two) beside the release run and after it. Windows were told apart as before (``flow/common/drc_windows.py``):
 
 ===================== ======== ============ ========== ============= ====================
 layout                draw     windows      new        markers       stock markers
@@ -283,9 +283,11 @@ layout                draw     windows      new        markers       stock marke
 ``isabela_cpr_fast``  release  291 of 1,455 291        0             590,917
 ``isabela_cpr_fast``  seed 1   291 of 1,455 185        0             586,910
 ``isabela_cpr_fast``  seed 2   291 of 1,455 130        0             594,354
+``isabela_cpr_fast``  seed 3   291 of 1,455 114        0             600,284
+``isabela_cpr_fast``  seed 4   291 of 1,455 96         0             589,792
 ===================== ======== ============ ========== ============= ====================
 
-The five draws of the tile judged all of its 70 windows, and the three of the top 606 of its 1,455 (41.6%), all
+The five draws of the tile judged all of its 70 windows, and the five of the top 816 of its 1,455 (56.1%), all
 without a marker in a rule that stock blocks keep.
 
 Not run
